@@ -1,0 +1,23 @@
+// ============================================================================
+// its_sram_32x46.sv : single-port 32x46 SRAM macro wrapper
+// ============================================================================
+
+module its_sram_32x46 (
+    input  logic          clk,
+    input  logic          ce,
+    input  logic          we,
+    input  logic [4:0]   addr,
+    input  logic [45:0]  wdata,
+    output logic [45:0]  rdata
+);
+
+    fakeram_32x46 u_mem (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
