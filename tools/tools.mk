@@ -1,0 +1,37 @@
+# ============================================================================
+# tools.mk : tool commands of the flow
+# ============================================================================
+
+# ---- programs ----------------------------------------------------------------
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+EQCHECK  ?= eqcheck
+POPPY    ?= poppy
+OPENROAD ?= openroad
+
+TOOL_THREADS ?= 8
+
+# ---- synthesis ---------------------------------------------------------------
+SYNTH_CMD = $(GATESYN) tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_THREADS = $(TOOL_THREADS)
+
+# ---- place and route ---------------------------------------------------------
+# One stage script a run; the stage reads its settings from the environment.
+PNR_CMD = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit
+
+# ---- equivalence -------------------------------------------------------------
+EQ_CMD = tools/eqcheck.sh
+export EQ_THREADS  = $(TOOL_THREADS)
+export EQ_BUDGET_S = 900
+
+# ---- pictures ----------------------------------------------------------------
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
+
+# ---- the tools answer --------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@$(GATESYN) --version
+	@$(LAYPNR) -version
+	@$(EQCHECK) --version
+	@$(POPPY) --version
