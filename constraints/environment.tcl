@@ -1,0 +1,6 @@
+# ============================================================================
+# environment.tcl : drivers and loads at the block boundary
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]

@@ -1,0 +1,196 @@
+# ============================================================================
+# flow.mk : synthesis and layout through global placement
+# ============================================================================
+
+# ---- design ------------------------------------------------------------------
+TOP             ?= its
+TRACKER_ENTRIES ?= 64
+DESIGN_JSON     ?= design.json
+RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+ITS_BUILD ?= $(BUILD)/its
+FLOW_DIR  := flow
+CONSTRAINTS_DIR := constraints
+
+export TOP TRACKER_ENTRIES
+
+# ---- kit ---------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VT_TAGS      := L SL
+VT_NAMES     := LVT SLVT
+CELL_GROUPS  := AO INVBUF OA SEQ SIMPLE
+cell_lib = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*))
+corner_libs = $(foreach vt,$(VT_NAMES),$(foreach group,$(CELL_GROUPS),$(call cell_lib,$(group),$(vt),$(1))))
+
+MACROS     := fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeram_32x46
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIBS  := $(call corner_libs,SS)
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS
+
+# ---- timing view of the flow ---------------------------------------------------
+# The layout steps time the functional mode at the slow corner, as sign-off
+# names it.
+SIGNOFF_MODE   := func
+SIGNOFF_CORNER := SS
+SIGNOFF_ROLE   := slow
+FUNC_SDC       := $(CONSTRAINTS_DIR)/func.sdc
+SIGNOFF_SDC_DIR ?= /opt/signoff
+SDC_FILES      := $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
+
+export SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE FUNC_SDC SIGNOFF_SDC_DIR
+
+# ---- synthesis -----------------------------------------------------------------
+# Stock bars of the kit's small cells, and the flip-flop without a scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DIR      := $(ITS_BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/its.v
+
+export SYNTH_EFFORT SYNTH_THREADS SYNTH_DONT_USE
+export SYNTH_LIBS     = $(SLOW_LIBS)
+export SYNTH_LEFS     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export SYNTH_SDC      = $(FUNC_SDC)
+export SYNTH_STAGES   = $(SYNTH_DIR)/stages
+export SYNTH_REPORTS  = $(SYNTH_DIR)/reports
+export SYNTH_NETLIST
+export RTL_FILES
+
+# ---- floorplan -------------------------------------------------------------------
+export CORE_UTILIZATION := 53
+export CORE_ASPECT      := 1.5
+export CORE_MARGIN      := 2.16
+export MACRO_KEEP_OUT   := 14
+export MACRO_HALO_X     := 0.108
+export MACRO_HALO_Y     := 0.54
+export REPLAY_OFFSET    := 20
+export PIN_ORDER        := $(FLOW_DIR)/its.pins
+export PIN_MACRO_MARGIN := 2
+export PIN_CENTRE_GAP   := 2
+
+# ---- taps and power grid -------------------------------------------------------
+export TAP_CELL     := TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE := 25
+export PDN_M5_PITCH    := 10.8
+export PDN_M6_PITCH    := 10.8
+export PDN_TOP_PITCH   := 21.6
+export PDN_MACRO_PITCH := 2.7
+PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_PITCH PDN_MACRO_PITCH MACRO_HALO_X MACRO_HALO_Y
+
+# ---- scan ----------------------------------------------------------------------
+export SCAN_CHAINS_CLK  := 15
+export SCAN_CHAINS_PCLK := 1
+
+# ---- placement -----------------------------------------------------------------
+export PLACE_DENSITY  := 0.62
+export SIGNAL_LAYERS  := M2-M7
+export CLOCK_LAYERS   := M4-M7
+export PNR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export SETUP_MARGIN   := 0
+
+# ---- stages --------------------------------------------------------------------
+PNR_DIR   := $(ITS_BUILD)/pnr
+PLACE_DIR := $(ITS_BUILD)/place
+
+export PNR_DIR PLACE_DIR
+
+stage_db = $(PNR_DIR)/$(1).odb
+
+# Each stage is redone when the content of its inputs changes: the sum file
+# holds the sums of the stage's files and the values of its settings, and it
+# is rewritten only when they differ. Every stage starts from the database
+# that the stage before it saved.
+COMMON_TCL := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/pin_order.tcl
+KIT_SETTINGS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS TOP PNR_DONT_USE \
+                SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE FUNC_SDC
+
+define stage_rule
+$(PNR_DIR)/$(1).sum: $(2) FORCE | $(PNR_DIR)
+	@{ sha256sum $(FLOW_DIR)/$(1).tcl $(COMMON_TCL) $(2) $(SDC_FILES) $(3); \
+	   echo '$(foreach name,$(KIT_SETTINGS) $(4),$(name)=$($(name)))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call stage_db,$(1)): $(PNR_DIR)/$(1).sum
+	@start=$$$$(date +%s); \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $(PNR_CMD) -log $(PNR_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl && \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/reports/$(1).time
+endef
+
+# ---- targets -------------------------------------------------------------------
+.PHONY: synth floorplan place eqcheck early check-floorplan picture pnr-script FORCE
+
+FORCE:
+
+$(SYNTH_DIR) $(PNR_DIR) $(PLACE_DIR):
+	mkdir -p $@ $@/reports
+
+SYNTH_SETTINGS := TOP TRACKER_ENTRIES RTL_FILES SYNTH_EFFORT SYNTH_DONT_USE SYNTH_LIBS \
+                  MACRO_LIBS SYNTH_LEFS SYNTH_SDC SIGNOFF_ROLE
+
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) FORCE | $(SYNTH_DIR)
+	@{ sha256sum $(RTL_FILES) tools/synth.tcl $(SDC_FILES); \
+	   echo '$(foreach name,$(SYNTH_SETTINGS),$(name)=$($(name)))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
+	@start=$$(date +%s); \
+	$(SYNTH_CMD) 2> $(SYNTH_DIR)/synth.log && \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/reports/synth.time
+
+synth: $(SYNTH_NETLIST)
+
+$(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_KEEP_OUT MACRO_HALO_X MACRO_HALO_Y REPLAY_OFFSET))
+$(eval $(call stage_rule,pins,$(call stage_db,floorplan),$(PIN_ORDER),PIN_ORDER PIN_MACRO_MARGIN PIN_CENTRE_GAP))
+$(eval $(call stage_rule,taps,$(call stage_db,pins),,TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y))
+$(eval $(call stage_rule,pdn,$(call stage_db,taps),,$(PDN_SETTINGS)))
+$(eval $(call stage_rule,scan_swap,$(call stage_db,pdn),,))
+$(eval $(call stage_rule,global_place,$(call stage_db,scan_swap),,PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS))
+$(eval $(call stage_rule,scan_stitch,$(call stage_db,global_place),,SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
+$(eval $(call stage_rule,repair,$(call stage_db,scan_stitch),,SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
+
+floorplan: $(call stage_db,pins)
+
+place: $(call stage_db,repair)
+
+# ---- equivalence of the placed netlist with the RTL ---------------------------
+EQ_DIR := $(ITS_BUILD)/equivalence
+
+eqcheck: $(call stage_db,repair)
+	$(EQ_CMD) $(PLACE_DIR)/its.v $(EQ_DIR)
+
+# ---- floorplan and scan targets on the placed design ----------------------------
+# The check runs on the placed design, then on a copy whose collection table
+# is turned R180, which it must refuse.
+CHECK_FIGURES := $(PNR_DIR)/reports/floorplan.txt
+
+check-floorplan: $(call stage_db,repair)
+	CHECK_DEF=$(PLACE_DIR)/its.def CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
+	    $(PNR_CMD) $(FLOW_DIR)/check_floorplan.tcl
+	sed '/u_coll_table.u_mem /s/ N ;/ S ;/' $(PLACE_DIR)/its.def > $(PLACE_DIR)/its_turned.def
+	@if CHECK_DEF=$(PLACE_DIR)/its_turned.def CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
+	    $(PNR_CMD) $(FLOW_DIR)/check_floorplan.tcl > $(PNR_DIR)/check_turned.log 2>&1; then \
+	    echo "check_floorplan passed a turned macro"; exit 1; \
+	else \
+	    grep MISS $(PNR_DIR)/check_turned.log; echo "check_floorplan refused the turned macro, as it must"; \
+	fi
+
+# ---- sign-off's early checks on the placed design ---------------------------------
+early: $(call stage_db,repair)
+	signoff run signoff/its.toml --early $(PLACE_DIR)/its.def
+
+# ---- picture of the placed design -----------------------------------------------
+PICTURE_FILE ?= doc/figures/its_placed.png
+
+picture: $(call stage_db,repair)
+	mkdir -p $(dir $(PICTURE_FILE))
+	PICTURE_DEF=$(PLACE_DIR)/its.def PICTURE_FILE=$(PICTURE_FILE) $(PICTURE_CMD) $(FLOW_DIR)/picture.tcl
+
+# ---- a script in the flow's settings, on a saved stage -------------------------
+# make pnr-script SCRIPT=file.tcl STAGE=global_place
+pnr-script:
+	STAGE_INPUT=$(call stage_db,$(STAGE)) STAGE_OUTPUT=$(PNR_DIR)/scratch.odb $(PNR_CMD) $(SCRIPT)
