@@ -34,12 +34,8 @@ package its_pkg;
     // ---- widths --------------------------------------------------------------
     localparam int DEVID_BITS   = 20;
     localparam int EVENTID_BITS = 16;
-    localparam int INTID_BITS   = 16;
     localparam int ICID_BITS    = 8;
-    localparam int TARGET_BITS  = 7;
     localparam int TAG_BITS     = 7;
-    localparam int EPOCH_BITS   = 4;
-    localparam int ADDR_BITS    = 48;
 
     // ---- reset window --------------------------------------------------------
     localparam int RESET_WINDOW_CYCLES = 256;
