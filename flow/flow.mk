@@ -4,7 +4,7 @@
 
 # ---- design ------------------------------------------------------------------
 TOP             ?= its
-TRACKER_ENTRIES ?= 64
+TRACKER_ENTRIES ?= 96
 DESIGN_JSON     ?= design.json
 RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -181,7 +181,7 @@ check-floorplan: $(call stage_db,repair)
 
 # ---- sign-off's early checks on the placed design ---------------------------------
 early: $(call stage_db,repair)
-	signoff run signoff/its.toml --early $(PLACE_DIR)/its.def
+	signoff run signoff/its.toml --early $(PLACE_DIR)/its.def --out $(BUILD)/signoff/early
 
 # ---- picture of the placed design -----------------------------------------------
 PICTURE_FILE ?= doc/figures/its_placed.png
@@ -194,3 +194,228 @@ picture: $(call stage_db,repair)
 # make pnr-script SCRIPT=file.tcl STAGE=global_place
 pnr-script:
 	STAGE_INPUT=$(call stage_db,$(STAGE)) STAGE_OUTPUT=$(PNR_DIR)/scratch.odb $(PNR_CMD) $(SCRIPT)
+
+# ============================================================================
+# Clock tree, routing and final stages
+# ============================================================================
+
+# ---- timing scenes -------------------------------------------------------------
+# The stages from the clock tree on repair setup and hold in a slow and a
+# fast scene, each with its own libraries and corner role.
+FAST_LIBS := $(call corner_libs,FF)
+LATE_TCL  := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_tree.tcl
+
+export FAST_LIBS
+
+# ---- clock tree ----------------------------------------------------------------
+export CLOCK_TRUNK_LAYERS := M5-M7
+export CTS_MAX_SKEW       := 60
+export CTS_SETUP_MARGIN   := 20
+export HOLD_MARGIN        := 15
+
+$(eval $(call stage_rule,cts,$(call stage_db,repair),$(LATE_TCL) $(NET_LAYERS_HOOK),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CTS_MAX_SKEW CTS_SETUP_MARGIN HOLD_MARGIN))
+
+.PHONY: cts
+cts: $(call stage_db,cts)
+
+# ---- global route --------------------------------------------------------------
+export ROUTE_ADJUSTMENT   := 0.25
+export ROUTE_SETUP_MARGIN := 10
+
+$(eval $(call stage_rule,grt,$(call stage_db,cts),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN))
+
+# ---- detailed route --------------------------------------------------------------
+export ROUTE_THREADS := $(TOOL_THREADS)
+
+$(eval $(call stage_rule,route,$(call stage_db,grt),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS ROUTE_THREADS))
+
+.PHONY: route
+route: $(call stage_db,route)
+
+# ---- ECO on the routed design ----------------------------------------------------
+export ECO_SETUP_MARGIN := 5
+export ECO_HOLD_MARGIN  := 5
+
+$(eval $(call stage_rule,eco,$(call stage_db,route),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS ROUTE_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+
+.PHONY: eco
+eco: $(call stage_db,eco)
+
+# ---- fill and final views ----------------------------------------------------------
+FINAL_DIR     := $(ITS_BUILD)/final
+FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
+
+export FINAL_DIR
+FILL_KINDS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),$(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_$(vt)))
+
+$(eval $(call stage_rule,final,$(call stage_db,eco),$(LATE_TCL),FILL_CELLS FINAL_DIR TAP_CELL))
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(call stage_db,final)
+	@test -f $@
+
+.PHONY: final
+final: $(FINAL_DEF)
+
+# ---- GDS -----------------------------------------------------------------------------
+# The kit's cell layouts are placed by name as instances; the macros have
+# none in the kit and stay empty.
+export KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS        := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_BLACK_BOXES := fakeram.*
+
+$(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds.py
+	GDS_DEF=$(FINAL_DEF) GDS_FILE=$(FINAL_DIR)/partial.gds $(GDS_CMD) $(FLOW_DIR)/gds.py > $(FINAL_DIR)/gds.log 2>&1 || \
+	    { cat $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+	mv $(FINAL_DIR)/partial.gds $@
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+HANDOFF_DIR  := $(ITS_BUILD)/handoff
+VIEW_SDC_DIR := $(HANDOFF_DIR)/constraints
+VIEW_SDC     := $(VIEW_SDC_DIR)/func.sdc
+TRUNK_REPORT := $(HANDOFF_DIR)/$(TOP)_clock_trunk.txt
+
+export HANDOFF_DIR
+
+$(HANDOFF_DIR):
+	mkdir -p $@
+
+# ---- constraints of the views ------------------------------------------------------
+# A copy of the functional constraints without the driving cells, which the
+# timing model would count into every arc.
+$(VIEW_SDC): $(SDC_FILES) | $(HANDOFF_DIR)
+	rm -rf $(VIEW_SDC_DIR)
+	mkdir -p $(VIEW_SDC_DIR)
+	cp $(SDC_FILES) $(VIEW_SDC_DIR)/
+	sed -i '/^\s*set_driving_cell/d' $(VIEW_SDC_DIR)/*
+	! grep -l set_driving_cell $(VIEW_SDC_DIR)/*
+
+# ---- timing views, parasitics, abstract ----------------------------------------------
+# One session a corner. The slow session also writes the LEF abstract and
+# the constraints as the timer holds them.
+VIEW_FILES = $(call stage_db,final) $(VIEW_SDC) $(FLOW_DIR)/views.tcl | $(HANDOFF_DIR)
+
+define view_rule
+$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(VIEW_FILES)
+	VIEW_DB=$(call stage_db,final) VIEW_LIBS="$(2)" VIEW_ROLE=$(3) VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) \
+	    $(PNR_CMD) -log $(HANDOFF_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl
+endef
+
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast))
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/$(TOP)_SS.lib
+	@test -f $@
+$(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TOP)_FF.lib
+	@test -f $@
+
+# ---- copies ------------------------------------------------------------------------
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS) | $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST) | $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER) | $(HANDOFF_DIR)
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef .sdc .pins _clock_trunk.txt)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+# ============================================================================
+# The project's own checks on the final layout
+# ============================================================================
+# Each check runs once on the layout and once on a bad input, which it must
+# refuse.
+
+# ---- clock insertion delay and skew of clk at SS --------------------------------------
+export CLOCK_LATENCY_LIMIT := 350
+export CLOCK_SKEW_LIMIT    := 80
+CLOCK_SKEW_TIGHT := 10
+
+CHECK_CLOCK = STAGE_INPUT=$(call stage_db,final) CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
+              $(PNR_CMD) $(FLOW_DIR)/check_clock.tcl
+
+.PHONY: check-clock
+check-clock: $(HANDOFF_DIR)/$(TOP)_SS.spef
+	$(CHECK_CLOCK)
+	@if CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_TIGHT) $(CHECK_CLOCK) > $(PNR_DIR)/check_clock_tight.log 2>&1; then \
+	    echo "check_clock passed a skew bound of $(CLOCK_SKEW_TIGHT) ps"; exit 1; \
+	else \
+	    grep MISS $(PNR_DIR)/check_clock_tight.log; echo "check_clock refused a skew bound of $(CLOCK_SKEW_TIGHT) ps, as it must"; \
+	fi
+
+# ---- clock trunk wire by layer ----------------------------------------------------------
+# Metal below the trunk layers within this reach of a pin of its own net is
+# the way into that pin.
+export TRUNK_PIN_REACH := 0.3
+
+CHECK_TRUNK = CHECK_DEF=$(FINAL_DEF) $(PNR_CMD) $(FLOW_DIR)/check_trunk.tcl
+
+$(TRUNK_REPORT): $(FINAL_DEF) $(FLOW_DIR)/check_trunk.tcl $(FLOW_DIR)/clock_tree.tcl | $(HANDOFF_DIR)
+	TRUNK_REPORT=$@.new $(CHECK_TRUNK)
+	mv $@.new $@
+
+.PHONY: check-trunk
+check-trunk: $(TRUNK_REPORT)
+	@if CLOCK_TRUNK_LAYERS=M6-M7 TRUNK_REPORT=$(PNR_DIR)/check_trunk_m6.txt $(CHECK_TRUNK) \
+	    > $(PNR_DIR)/check_trunk_m6.log 2>&1; then \
+	    echo "check_trunk passed M5 wire against trunk layers M6 to M7"; exit 1; \
+	else \
+	    tail -1 $(PNR_DIR)/check_trunk_m6.log; echo "check_trunk refused M5 wire against trunk layers M6 to M7, as it must"; \
+	fi
+
+# ---- threshold mix, aging derate, utilization, cell count -------------------------------
+export SLVT_LIMIT_PCT := 32
+export OCV_DERATE     := 0.05
+export AGING_DERATE   := 0.04
+
+CHECK_CELLS = STAGE_INPUT=$(call stage_db,final) CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
+              $(PNR_CMD) $(FLOW_DIR)/check_cells.tcl
+
+.PHONY: check-cells
+check-cells: $(call stage_db,final)
+	$(CHECK_CELLS)
+	@if SIGNOFF_ROLE=fast $(CHECK_CELLS) > $(PNR_DIR)/check_cells_fast.log 2>&1; then \
+	    echo "check_cells passed the fast corner's derate"; exit 1; \
+	else \
+	    grep MISS $(PNR_DIR)/check_cells_fast.log; echo "check_cells refused the fast corner's derate, as it must"; \
+	fi
+
+.PHONY: checks
+checks: check-clock check-trunk check-cells
+
+# ---- picture of the routed design ----------------------------------------------------------
+ROUTED_PICTURE ?= doc/figures/its_routed.png
+
+.PHONY: picture-routed
+picture-routed: $(FINAL_DEF)
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(ROUTED_PICTURE) $(PICTURE_CMD) $(FLOW_DIR)/picture_routed.tcl
+
+# ============================================================================
+# Sign-off from a clean checkout
+# ============================================================================
+# The committed design is cloned into the build folder, built to GDS and its
+# views there, and checked by the sign-off command and the project's own
+# checks.
+CLEAN_DIR := $(BUILD)/clean
+
+.PHONY: signoff signoff-here
+signoff:
+	rm -rf $(CLEAN_DIR)
+	git clone -q . $(CLEAN_DIR)
+	$(MAKE) -C $(CLEAN_DIR) BUILD=build signoff-here
+
+signoff-here: handoff
+	signoff run signoff/its.toml --out $(BUILD)/signoff/its
+	$(MAKE) check-floorplan checks

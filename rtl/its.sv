@@ -3,7 +3,7 @@
 // ============================================================================
 
 module its #(
-    parameter int TRACKER_ENTRIES = 64
+    parameter int TRACKER_ENTRIES = 96
 ) (
     // clocks and resets
     input  logic         clk,
@@ -162,7 +162,6 @@ module its #(
     logic [15:0]          alloc_intid;
     logic [TAG_W-1:0]     alloc_tag;
     logic                 tracker_full_q;
-    logic                 tracker_empty;
     logic [3:0]           epoch;
 
     // tracker search
@@ -215,7 +214,6 @@ module its #(
     logic [15:0]          fill_intid;
     logic [7:0]           fill_icid;
     logic                 fill_done;
-    logic                 replay_empty;
 
     // executor and walker
     logic                 walk_stale;
@@ -373,7 +371,6 @@ module its #(
         .fill_intid          (fill_intid),
         .fill_icid           (fill_icid),
         .fill_done           (fill_done),
-        .replay_empty        (replay_empty),
         .dc_ce               (dc_ce),
         .dc_we               (dc_we),
         .dc_addr             (dc_addr),
@@ -417,7 +414,6 @@ module its #(
         .alloc_intid          (alloc_intid),
         .alloc_tag            (alloc_tag),
         .tracker_full_q       (tracker_full_q),
-        .tracker_empty        (tracker_empty),
         .ack_valid_q          (ack_valid_q),
         .ack_data_q           (ack_data_q),
         .ack_event_valid      (ack_event_valid),

@@ -16,7 +16,6 @@ module its_tracker #(
     input  logic [15:0] alloc_intid,
     output logic [6:0]  alloc_tag,
     output logic        tracker_full_q,
-    output logic        tracker_empty,
     input  logic        ack_valid_q,
     // bits 15:12 of an acknowledgment are reserved and ignored
     /* verilator lint_off UNUSEDSIGNAL */
@@ -149,23 +148,19 @@ module its_tracker #(
 
     assign busy_next = (busy_q & ~ack_select) | alloc_select;
 
-    logic tracker_empty_q;
     logic full_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            busy_q          <= '0;
-            full_q          <= 1'b0;
-            tracker_empty_q <= 1'b1;
+            busy_q <= '0;
+            full_q <= 1'b0;
         end else begin
-            busy_q          <= busy_next;
-            full_q          <= &busy_next;
-            tracker_empty_q <= ~|busy_next;
+            busy_q <= busy_next;
+            full_q <= &busy_next;
         end
     end
 
     assign tracker_full_q = full_q;
-    assign tracker_empty  = tracker_empty_q;
 
     // ---- entry payload ------------------------------------------------------
     // One clock gate per entry: an entry is clocked only in its allocation cycle.

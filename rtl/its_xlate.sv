@@ -55,7 +55,6 @@ module its_xlate #(
     input  logic [15:0]     fill_intid,
     input  logic [7:0]      fill_icid,
     output logic            fill_done,
-    output logic            replay_empty,
     output logic [1:0]      dc_ce,
     output logic [1:0]      dc_we,
     output logic [7:0]      dc_addr,
@@ -726,7 +725,6 @@ module its_xlate #(
     assign replay_we    = replay_write;
     assign replay_addr  = replay_write ? replay_wr_ptr_q : replay_rd_ptr_q;
     assign replay_wdata = {10'd0, s2_devid_q, s2_eventid_q};
-    assign replay_empty = replay_count_q == 6'd0;
 
     assign walk_request = head_valid_q & head_looked_q & ~walking_q;
     assign walk_devid   = head_devid_q;
