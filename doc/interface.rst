@@ -225,9 +225,16 @@ TRACKER_ENTRIES tags (64 unless stated otherwise; the TYPER register gives the
 number). When all are in use, new messages wait.
 
 The epoch is a 4-bit count of core resets. It is cleared at power-on and
-advances by one at the end of each core reset, wrapping from 15 to 0. An
-acknowledgment whose EPOCH differs from the current epoch is dropped, as is one
-whose TAG is not in use. A dropped acknowledgment has no other effect.
+advances by one at the end of each core reset alone, wrapping from 15 to 0; a
+core reset that overlaps an APB reset counts as power-on. An acknowledgment
+whose EPOCH differs from the current epoch is dropped, as is one whose TAG is
+not in use or not below TRACKER_ENTRIES. A dropped acknowledgment has no other
+effect. Because the epoch wraps, every message must be acknowledged before 16
+further core resets have ended.
+
+The tracker forgets every message at a core reset. A SYNC, MOVI, DISCARD or
+MOVALL after a core reset therefore waits only for messages sent since that
+reset.
 
 6 Tables in memory
 ==================
@@ -342,7 +349,19 @@ UNMAPPED_COLLECTION. An AXI error response on a table access fails the command
 with TABLE_ACCESS, and the command may then have written part of its entries.
 An opcode that is not in the table fails with UNKNOWN_COMMAND. A command whose
 read from the ring returned an AXI error is not executed, is recorded as
-COMMAND_FETCH, and CREADR advances past it.
+COMMAND_FETCH with OPCODE, DeviceID and EventID recorded as 0, and CREADR
+advances past it. It counts in CNT_COMMANDS like every other command.
+
+The checks of a command are made in the order UNMAPPED_DEVICE, EVENT_RANGE,
+UNMAPPED_EVENT, UNMAPPED_COLLECTION, and the first that fails is recorded. For
+MOVI the old collection is checked before the new one. A DTE in memory with a
+SIZE above 15 accepts every EventID. MAPD checks SIZE whatever V is, and writes
+V, SIZE and ITT as given. DISCARD writes the whole ITE as 0. When a table write
+of MAPD, MAPTI, MOVI or DISCARD gets an AXI error response, the cache entries
+are still removed (the write may have reached memory), no message is sent, and
+the command fails with TABLE_ACCESS. MOVI completes once its set-pending
+message has been sent, without waiting for that acknowledgment. MOVALL with
+TARGET equal to TARGET2 completes at once.
 
 8 APB registers
 ===============
@@ -354,7 +373,8 @@ Registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` and
 ``apb_pprot`` are ignored. A write changes only the bytes whose strobe is 1.
 A read or write at an address not listed completes with ``apb_pslverr`` = 1,
 reads 0 and changes nothing. Writes to read-only registers are ignored without
-an error. Every register resets to 0 on a core reset, except TYPER.
+an error. Every register resets to 0 on a core reset, except TYPER and CTLR.QUIESCENT,
+which reads 1 once the core is idle.
 
 ======== ============ ====== ===================================================================
 Offset   Name         Access Fields
@@ -380,9 +400,12 @@ Offset   Name         Access Fields
 ======== ============ ====== ===================================================================
 
 CBASER_LO, CBASER_HI, DTBASER_LO and DTBASER_HI ignore writes while ENABLED is
-1. A write to CBASER_LO or CBASER_HI sets CREADR to 0. A write to CWRITER with
-an offset at or beyond the ring size is ignored. Counters are 32 bits and
-wrap.
+1. A write to CBASER_LO or CBASER_HI sets CREADR to 0, whatever its strobes;
+a command that is still completing after ENABLED was cleared then does not
+advance CREADR. A write to CWRITER with
+an offset at or beyond the ring size is ignored, and if SIZE is reduced below
+CWRITER the queue reads as empty. Counters are 32 bits and wrap, and may show
+an event one cycle after it.
 
 8.2 Error record
 ----------------

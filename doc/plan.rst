@@ -1,0 +1,401 @@
+==========================================================
+ITS command processor: design plan
+==========================================================
+
+1 Design
+========
+
+The block is the interrupt translation service (ITS) of one I/O quadrant of a
+128-core server processor. It fetches commands from a ring in memory, executes
+them against the device, translation and collection tables, and translates MSI
+writes into set-pending messages for one of 128 redistributors. Four copies are
+placed on the die, one for each quadrant, and each can reach every
+redistributor.
+
+The block is one flat level named ``its`` (top module ``its``), built on ASAP7
+with LVT and SLVT cells and nine single-port SRAM macros. The core clock runs at
+1.111 ns at the slow corner (SS, 0.63 V, 100 C) with the long-life derate, and
+the APB register port runs at 100 MHz on an asynchronous clock. The planned size
+is about 50,000 placed standard cells. What is seen at the ports and registers
+is specified in the interface specification (ITS command processor: ports,
+registers and behaviour). This document describes how the block is built and
+derives its main sizes and margins.
+
+2 Units
+=======
+
+The block is divided into the units below, each in its own RTL file. Cell
+counts are from the first synthesis (section 12).
+
+=================== ==================================================================== ====================================
+Unit                Function                                                             Storage
+=================== ==================================================================== ====================================
+its_msi_in          MSI input buffer, parity check, drop of bad requests                 flops
+its_xlate           translation pipeline S0 to S3, index hashes, tag compare, way        six 256x64, 256x32, 32x46, flops
+                    select, replacement state, replay control, fills, cache operations
+its_tracker         in-flight tracker with parallel search, epoch, reset window          flops
+its_redist_port     message output queue and port register, acknowledgment register      flops
+its_cmd_fetch       CBASER, CREADR, CWRITER, AXI command reads, 64-command prefetch       64x256
+its_cmd_exec        decode and sequencing of the nine commands, command errors           flops
+its_table_walk      DTE and ITE reads for misses, table reads and writes for commands    flops
+its_axi_mgr         AXI4 manager, read arbitration, output queues, response routing      flops
+its_apb_if          APB4 subordinate in the pclk domain, request crossing                flops
+its_regs            register file in the clk domain, error record, event counters       flops
+=================== ==================================================================== ====================================
+
+Every cell that a tool must not infer stands behind a wrapper: the four SRAM
+wrappers (``its_sram_64x256``, ``its_sram_256x64``, ``its_sram_256x32``,
+``its_sram_32x46``), ``its_clock_gate`` (ICGx1), ``its_sync`` (two flops) and
+``its_reset_sync``.
+
+3 Memories
+==========
+
+All nine macros are the kit's single-port fakeram views. Each reads or writes
+one word in a cycle, with the read data registered inside the macro (218 ps from
+the clock, 50 ps setup in the typical view). Their pins lie on M4 along the left
+edge. Only R0 and MY are used, so the pins stay on a vertical edge.
+
+============== =============== ========== ===============================================
+Instance       Macro           Words x    Contents
+                               bits
+============== =============== ========== ===============================================
+u_cmd_buf      fakeram7_64x256 64 x 256   prefetched commands, one command a word
+u_dc_way0, 1   fakeram_256x64  256 x 64   device cache: device tag, ITT base, ITT size
+u_tc_way0..3   fakeram_256x64  256 x 64   translation cache: tag, INTID, collection ID
+u_coll_table   fakeram7_256x32 256 x 32   collection table: target redistributor
+u_replay_buf   fakeram_32x46   32 x 46    missed MSI requests waiting for the walker
+============== =============== ========== ===============================================
+
+The valid bits of both caches and of the collection table are flops beside the
+macros. A core reset clears them in one cycle, so no lookup after a reset reads
+an unwritten word. The macros hold tags and payload only. Invalidate-all clears
+the cache valid bits and never the collection valid bits, because the
+collection table has no copy in memory and MAPC is its only writer.
+
+Each macro is simulated with the project's own read-before-write model, named
+as the macro's model in the sign-off configuration. The kit's models are not
+used, because fakeram7_64x256 ships none and the others OR each write into the
+old word. The fakeram views are typical only, so they are timed with a 10%
+derate, and at SS the aging adds a further 4%.
+
+4 Translation pipeline
+======================
+
+4.1 Stages
+----------
+
+A hit takes four cycles from the registered MSI request to the registered
+message, one less than the bound of five. The spare cycle is kept for splitting
+S1 if the routed path needs it.
+
+======= ==========================================================================================
+Stage   Work
+======= ==========================================================================================
+S0      arbitration between the MSI input register and the replay head, index hash, address and
+        enable to the six cache macros, valid bits of the set read from flops
+S1      cache read, 2-way device tag compare and event range check, 4-way translation tag compare
+        and way select, result registered
+S2      collection ID to u_coll_table, collection valid bit from its flop, miss written to the
+        replay buffer
+S3      target read, message formed, lowest free tracker entry picked from the live busy flops and
+        marked busy, message written to the output queue
+======= ==========================================================================================
+
+The head of the two-entry output queue in its_redist_port is the port
+register, so there is no further register between S3 and the port. The pipeline
+advances as one unit. Its single stall comes from registered state only: the
+output queue level and the tracker's full flag. The quiesce request stops
+admission at S0 and never stalls S1 to S3, which must drain for a command to
+proceed (a stall there would deadlock, as the pipeline model shows). While the
+pipeline is stalled, the macros are read again at the held stage's address, so
+the design never relies on an SRAM output holding its value.
+
+4.2 Misses and replay
+---------------------
+
+A translation miss in S1 writes the request to the replay buffer in S2. The
+buffer is a FIFO, and only its oldest entry (the head) is replayed or walked.
+The head is looked up again after every fill. When it hits it leaves the
+buffer; when it misses again it stays at the head and the walker walks it. A
+request that an earlier fill already covers therefore hits and leaves without a
+second walk. A fill first reads its set and writes nothing if the tag is already
+there, so one device or translation never occupies two ways of a set.
+
+Every walk ends in a fill, a fault or a discard. An invalid DTE or ITE, an
+event ID at or above the ITT size, or an AXI error response ends it in a fault,
+which drops the request and records it. A walk that a table-changing command
+overtakes is discarded: it neither fills nor faults, and is made again after the
+command. S1 drops an event that fails its range check against a cached DTE in
+the same way as a fault.
+
+S0 admits a new request only while the free replay slots outnumber the new
+requests already in S0 to S2, so no miss ever finds the buffer full.
+
+4.3 Tracker turnaround
+----------------------
+
+The turnaround of a tracker entry, from its pick in S3 in cycle a to its next
+pick, is 63 cycles when the acknowledgment handshake comes 60 cycles after the
+message handshake.
+
+===== ==================================================================
+Cycle Event
+===== ==================================================================
+a     entry picked in S3, message written to the port register
+a+1   message on the port, handshake
+a+61  acknowledgment handshake, registered at the end of the cycle
+a+62  entry cleared at the end of the cycle
+a+63  entry picked again
+===== ==================================================================
+
+One translation a cycle therefore keeps 63 entries busy, and TRACKER_ENTRIES
+must be at least 64. At 32 entries the rate falls to about one every two
+cycles. The value chosen is given in section 12.
+
+5 Commands and the tracker
+==========================
+
+The executor runs one command at a time. Every command first raises a
+registered quiesce request. S0 then admits nothing, and the executor waits
+until S0 to S3 are empty. A command that changes tables or invalidates cache
+entries then marks any walk in progress as stale and waits for the walker to
+become idle. Its own table reads and writes go through the walker, and its
+cache and collection changes are made while the pipeline is empty.
+
+Sync, move, move-all and discard use the tracker search. The executor loads the
+target (and for a single interrupt the INTID) into a compare register beside
+the tracker. Each entry compares against it, and the match bits are reduced over
+two register stages to a drained flag. A valid bit travels with the flag. It is
+cleared whenever the compare register is loaded and set three cycles after the
+later of the load and S3 becoming empty, so a flag left from the previous target
+is never used.
+
+Move sends clear-pending to the old redistributor once the old target has
+drained, and sends set-pending to the new one only if the acknowledgment says
+the interrupt was pending. Move-all sends one message to the old redistributor
+naming the new one, which transfers the pending state and then acknowledges.
+The block keeps no record of pending state.
+
+Every message carries a 4-bit epoch, which its acknowledgment returns. The
+epoch is cleared at power-on (both resets asserted) and advances at the end of
+each core reset. An acknowledgment of another epoch is dropped, so a
+redistributor that answers after any delay cannot release an entry that was
+allocated after the reset, as long as it answers within 16 core resets. For
+256 cycles after a core reset the block also sends nothing and drops every
+acknowledgment.
+
+6 Clocks, modes and resets
+==========================
+
+The table below gives the clocks in each mode. The two clocks are asynchronous
+in both modes.
+
+======= ======= ====== ========== ======================================
+Mode    Clock   Port   Period     Case analysis
+======= ======= ====== ========== ======================================
+func    clk     clk    1.111 ns   scan_en = 0, scan_mode = 0
+func    pclk    pclk   10 ns
+shift   clk     clk    10 ns      scan_en = 1, scan_mode = 1
+shift   pclk    pclk   10 ns
+======= ======= ====== ========== ======================================
+
+Uncertainty is 33 ps for setup and 8 ps for hold. Every mode and corner carries
+5% early and late derates on cells and nets. At SS a further 4% is added to the
+late cell derate for aging, and the typical-only macros carry 10% more, with the
+aging on top at SS.
+
+The clk tree is rooted at the south-centre pin. Everything above the leaf
+buffers is routed on M5 to M7 under a non-default rule. The nine macro clock
+pins hang on the register tree. Insertion delay must stay within 350 ps and
+skew within 80 ps at SS. Clock gates are ICG cells behind its_clock_gate, with
+the test enable on scan_en.
+
+Each reset is asynchronous in assertion and synchronous in release, through
+its_reset_sync. Functional flops use synchronous reset from the synchronized
+signal, because the kit's scan flops have no asynchronous reset. rst_n and
+presetn are bounded by set_max_delay to their synchronizers (1.111 ns and
+10 ns) with the hold check removed.
+
+7 Timing budgets
+================
+
+7.1 Stage budgets at SS
+-----------------------
+
+The budgets below are for the slow corner, with a late derate of 1.09 on cells
+(5% OCV and 4% aging), 1.05 on nets and 1.14 on the macros (10% typical view and
+4% aging).
+
+===================================== ============ ===================================
+Item                                  Value        Derivation
+===================================== ============ ===================================
+period                                1,111 ps
+setup uncertainty                     33 ps
+usable cycle                          1,078 ps     1,111 - 33
+macro clock to output, derated        249 ps       218 x 1.14
+macro setup, derated                  57 ps        50 x 1.14
+S1 logic after the macro read         about 770 ps 1,078 - 249 - flop setup and margin
+S0 logic into the macros              about 950 ps 1,078 - 57 - flop clock to output
+===================================== ============ ===================================
+
+The translation cache's tag compare and way select therefore fit in S1 with
+margin. The spare pipeline stage stays unused.
+
+7.2 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers, so insertion
+delay does not reduce them. Every input is registered first, so an input path
+is one flop setup after the port. The ready inputs of the outgoing channels
+pop a two-entry queue at the edge.
+
+=============== ========= ============================================
+Interface       Budget    Inside the block
+=============== ========= ============================================
+MSI             445 ps    1,111 - 445 - 33 = 633 ps
+AXI4            500 ps    1,111 - 500 - 33 = 578 ps
+redistributor   610 ps    1,111 - 610 - 33 = 468 ps
+APB             4 ns      10,000 - 4,000 - 33 = 5,967 ps (pclk)
+=============== ========= ============================================
+
+7.3 Insertion delay and skew
+----------------------------
+
+The clock trunk runs from the south-centre pin to the north macro row, about
+one core height. On M5 to M7 under a double-width rule the trunk stays well
+inside the 350 ps cap with the leaf levels included. Skew is bounded at 80 ps by
+the tree builder.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 1.5:1 rectangle with its long edges south and north, sized for
+53% utilization of cells and macros at the floorplan:
+
+    core area = (standard-cell area + macro area) / 0.53
+    width = sqrt(1.5 x core area), height = width / 1.5
+
+The macros total 6,189 um2. The figures of the first synthesis are in section
+12.
+
+8.2 Regions
+-----------
+
+The regions below follow the data flow: MSI requests enter at the south, turn
+north into the caches and leave east as messages. Commands enter at the south
+west.
+
+======================= ============================================================================
+Region                  Contents
+======================= ============================================================================
+north edge, west        the six cache macros as three mirrored pairs (device, translation 0 and 1,
+to centre               translation 2 and 3), tops flush with the core edge, each pair facing a
+                        shared pin channel of at least 14 um, the backs of neighbouring pairs abutting
+north-east corner       u_coll_table, flush with the north and east edges, pins facing west
+under the cache row     S1 compare and way-select logic, replacement state
+centre east             tracker, S2 and S3, message and acknowledgment registers toward the east pins
+south-west corner       u_cmd_buf, flush with the south and west edges, pins facing east, with fetch
+                        and executor beside it
+south centre            MSI input, S0, u_replay_buf flush with the south edge, AXI manager and walker
+west, north of          APB interface, its_regs, scan ports
+u_cmd_buf
+======================= ============================================================================
+
+Macros keep at least 14 um of rows on any side that is not flush with the core
+edge or with another macro, so that every row gets a tap. The north row is then
+6 x 16.72 + 4 x 14 + 8.36 = 165 um wide: three pin channels, and the rows in
+front of u_coll_table's pins. Channels in front of macro pins get soft
+placement blockages against congestion.
+
+8.3 Pins
+--------
+
+Pins are placed by interface from the project's own pin order file, which is
+also handed to chip integration: MSI and AXI on the south edge with clk and rst_n
+at its centre, the redistributor port on the east edge, and APB, scan, pclk and
+presetn on the west edge.
+
+9 Power
+=======
+
+Signals use M1 to M7. VDD and VSS use M1 and M2 rails, sparse M5 and M6 straps
+that reach the macros' M4 pins, and M7, M8 and M9 straps. The block's supply
+pins are its M9 straps. Static drop must stay within 3% per rail, with 1.2 mW
+for each 256x64, 2 mW for the 64x256 and 0.5 mW for each smaller macro added to
+the workload's power: 10.2 mW of macro power in all.
+
+10 Test
+=======
+
+Full scan uses the kit's SDFH flops in 16 chains, 15 on clk and 1 on pclk,
+shifted at 100 MHz. No chain mixes clocks or ends on a synchronizer's first
+stage. The flops are swapped for scan flops after the floorplan and the chains
+are stitched by location after the first global placement. Reset synchronizers
+are not scanned and are held inactive in shift mode by scan_mode.
+
+11 Verification
+===============
+
+The interface specification and a SystemVerilog reference model come first.
+The self-checking testbench is written from the specification, not from the
+RTL, and uses the model as its scoreboard. Its runs cover the workload (all
+hits, acknowledgments at 60 cycles), misses and replay, each command, sync and
+move under traffic, errors, back-pressure on every port, a full replay buffer
+and tracker, and each reset alone in mid-traffic with an access in the first
+cycle after it.
+
+The message protocol and the pipeline were model-checked in Murphi before
+their RTL (``make model``; the model README gives sizes, state counts and what
+each model leaves out). The decisions below come from the models.
+
+- The replay head is injected into S0 only while no copy of it is in S0 to
+  S2, by an in-flight bit set at injection and cleared when the copy is
+  decided in S2.
+- The flag that the head was looked up since the last fill belongs to the head
+  entry, and clears at every pop as well as at every fill.
+- The quiesce request stops admission at S0 only.
+- The executor loads the compare register no earlier than the first cycle in
+  which its quiesce request is registered. The valid bit three cycles after the
+  later of the load and S3 becoming empty is then the minimum that holds.
+- A table-changing command reads and writes the tables only after the walk in
+  progress has ended, fill included, and no walk starts before the command
+  ends. The stale mark is a second guard.
+- A message must be answered within 16 core resets, and a drain after a core
+  reset covers only the messages sent since.
+- The order of set-pending messages is free: a later MSI, even from the same
+  device, can overtake an earlier one that waits in the replay buffer.
+
+Each counterexample of the models is a row of the design review and a case of
+the testbench.
+
+12 Size
+=======
+
+TRACKER_ENTRIES is the only sizing parameter. The table below gives the first
+synthesis and placement at the three values tried, with the flow of the commit
+that set the value (runs r01 to r03 in the run records).
+
+================ ============ ========= ============ ============= =============
+TRACKER_ENTRIES  Synthesized  Registers Placed cells Core (um)     SS slack (ps)
+================ ============ ========= ============ ============= =============
+32               24,741       5,599     29,205       165.9 x 110.2 +127
+64               26,736       6,371     31,592       169.3 x 112.3 +143
+96               28,983       7,100     33,662       172.7 x 114.5 +244
+================ ============ ========= ============ ============= =============
+
+The tracker costs about 70 cells an entry. Every value in the allowed range
+places well below the planned 50,000 cells, because the units came out
+smaller than the plan's estimates (the executor and walker together need
+about 2,400 cells against 11,000 estimated). TRACKER_ENTRIES is set to 96,
+the largest value allowed, which brings the placed count nearest 50,000 and
+gives 32 entries of margin over the 64 needed for one translation a cycle.
+No logic is added to reach a size, so the block is about 16,000 cells below
+the plan's figure.
+
+At 96 entries the cells take 4,290 um2 and the macros 6,189 um2, so the core
+is 172.7 x 114.5 um at 53.0% utilization. The north macro row needs 165.7 um,
+so the core keeps about 7 um of margin in width.

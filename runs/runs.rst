@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at SS with
+OCV, aging, the macro derate and uncertainty in; before the clock tree they
+are taken with ideal clocks. Cells are placed standard cells without taps and
+row ends. A record of each run is in the file named in the first column.
+
+================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
+Run                              Stage        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Core um2  Cells   Commit
+================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
+r01_place_t64 (sizing.rst)       placement    +143.4    0        -10.7     n/a       n/a    19,021    31,592  d00e663
+r02_place_t32 (sizing.rst)       placement    +127      0        n/a       n/a       n/a    18,283    29,205  d00e663
+r03_place_t96 (sizing.rst)       placement    +244.2    0        -7.9      n/a       n/a    19,770    33,662  see sizing.rst
+================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
