@@ -23,24 +23,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10.0,  "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "its_tb",
-    "files": ["tb/its_tb.sv"],
+    "files": [
+      "tb/its_model.sv",
+      "tb/its_tb_pkg.sv",
+      "tb/its_tb_axi.sv",
+      "tb/its_tb_redist.sv",
+      "tb/its_tb_apb.sv",
+      "tb/its_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=misses",
+      "+test=commands",
+      "+test=sync_move",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/its_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32", "fakeram_32x46"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
