@@ -40,11 +40,16 @@ set aspect      [setting CORE_ASPECT]
 set margin      [setting CORE_MARGIN]
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 
-set core_height [expr {(-$margin + sqrt($margin * $margin + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set core_height [expr {round($core_height / $row_group) * $row_group}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {round($die_width / $aspect * 1000) / 1000.0}]
+# The height is rounded to whole row groups, downwards where rounding up
+# would leave too little room between the core and the north edge.
+set exact_height [expr {(-$margin + sqrt($margin * $margin + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+foreach rounding {round floor} {
+    set core_height [expr {[tcl::mathfunc::$rounding [expr {$exact_height / $row_group}]] * $row_group}]
+    set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set die_width   [expr {$core_width + 2 * $margin}]
+    set die_height  [expr {round($die_width / $aspect * 1000) / 1000.0}]
+    if {$die_height - $core_height - $margin >= 1.0} break
+}
 
 if {$die_height - $core_height - $margin < 1.0} {
     error "no room above the core: die $die_width x $die_height, core $core_width x $core_height"

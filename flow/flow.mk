@@ -224,6 +224,9 @@ export ROUTE_SETUP_MARGIN := 10
 
 $(eval $(call stage_rule,grt,$(call stage_db,cts),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN))
 
+.PHONY: grt
+grt: $(call stage_db,grt)
+
 # ---- detailed route --------------------------------------------------------------
 export ROUTE_THREADS := $(TOOL_THREADS)
 
@@ -279,7 +282,7 @@ gds: $(FINAL_GDS)
 # Hand-off views
 # ============================================================================
 HANDOFF_DIR  := $(ITS_BUILD)/handoff
-VIEW_SDC_DIR := $(HANDOFF_DIR)/constraints
+VIEW_SDC_DIR := $(ITS_BUILD)/view_constraints
 VIEW_SDC     := $(VIEW_SDC_DIR)/func.sdc
 TRUNK_REPORT := $(HANDOFF_DIR)/$(TOP)_clock_trunk.txt
 
@@ -291,7 +294,7 @@ $(HANDOFF_DIR):
 # ---- constraints of the views ------------------------------------------------------
 # A copy of the functional constraints without the driving cells, which the
 # timing model would count into every arc.
-$(VIEW_SDC): $(SDC_FILES) | $(HANDOFF_DIR)
+$(VIEW_SDC): $(SDC_FILES)
 	rm -rf $(VIEW_SDC_DIR)
 	mkdir -p $(VIEW_SDC_DIR)
 	cp $(SDC_FILES) $(VIEW_SDC_DIR)/
@@ -306,7 +309,7 @@ VIEW_FILES = $(call stage_db,final) $(VIEW_SDC) $(FLOW_DIR)/views.tcl | $(HANDOF
 define view_rule
 $(HANDOFF_DIR)/$(TOP)_$(1).lib: $(VIEW_FILES)
 	VIEW_DB=$(call stage_db,final) VIEW_LIBS="$(2)" VIEW_ROLE=$(3) VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) \
-	    $(PNR_CMD) -log $(HANDOFF_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl
+	    $(PNR_CMD) -log $(PNR_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl
 endef
 
 $(eval $(call view_rule,SS,$(SLOW_LIBS),slow))
@@ -416,6 +419,9 @@ signoff:
 	git clone -q . $(CLEAN_DIR)
 	$(MAKE) -C $(CLEAN_DIR) BUILD=build signoff-here
 
+# The project's checks run whatever the sign-off command finds.
 signoff-here: handoff
-	signoff run signoff/its.toml --out $(BUILD)/signoff/its
-	$(MAKE) check-floorplan checks
+	status=0; \
+	signoff run signoff/its.toml --out $(BUILD)/signoff/its || status=1; \
+	$(MAKE) check-floorplan checks || status=1; \
+	exit $$status

@@ -1,0 +1,58 @@
+# ============================================================================
+# clock_tree.tcl : trunk and leaf nets of a clock tree
+# ============================================================================
+
+# Buffers, inverters and clock gates pass the clock on; any other cell on a
+# clock net is a sink (a register or a macro clock pin).
+proc clock_passes {inst} {
+    return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+proc clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Walks the tree from a clock port. A leaf net reaches a sink directly; a
+# trunk net, above the leaf buffers, reaches only other cells of the tree.
+# Returns {trunk {nets} leaf {nets} sinks count}.
+proc clock_tree_nets {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "clock port $port drives no net"
+    }
+    set trunk {}
+    set leaf  {}
+    set sinks 0
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set next {}
+        set reaches_sink 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_passes $inst]} {
+                set out [clock_output $inst]
+                if {$out ne "NULL"} {
+                    lappend next $out
+                }
+            } else {
+                set reaches_sink 1
+                incr sinks
+            }
+        }
+        if {$reaches_sink} {
+            lappend leaf $net
+        } else {
+            lappend trunk $net
+        }
+        lappend nets {*}$next
+    }
+    return [list trunk $trunk leaf $leaf sinks $sinks]
+}

@@ -1,0 +1,47 @@
+# ============================================================================
+# views.tcl : timing view, parasitics and abstract of one corner
+# ============================================================================
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "view setting $name is not set"
+    }
+    return $::env($name)
+}
+
+# ---- kit and design at one corner --------------------------------------------
+# One corner a session, so that the view gets that corner's delays only.
+read_lef [setting TECH_LEF]
+foreach lef [concat [setting CELL_LEFS] [setting MACRO_LEFS]] {
+    read_lef $lef
+}
+foreach lib [concat [setting VIEW_LIBS] [setting MACRO_LIBS]] {
+    read_liberty $lib
+}
+read_db [setting VIEW_DB]
+
+# The view constraints are the functional ones without driving cells, which
+# the timing model would count into every arc.
+set ::SIGNOFF_ROLE     [setting VIEW_ROLE]
+set ::clock_tree_built 1
+read_sdc [setting VIEW_SDC]
+
+# ---- parasitics --------------------------------------------------------------
+set corner    [setting VIEW_CORNER]
+set top       [setting TOP]
+set directory [setting HANDOFF_DIR]
+extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+write_spef $directory/${top}_$corner.spef
+read_spef $directory/${top}_$corner.spef
+
+# ---- timing view -------------------------------------------------------------
+write_timing_model -library_name ${top}_$corner -cell_name $top $directory/${top}_$corner.lib
+set timing [setting PNR_DIR]/reports/views_${corner}_timing.txt
+report_checks -path_delay max -format end -group_path_count 5 > $timing
+report_checks -path_delay min -format end -group_path_count 5 >> $timing
+
+# ---- abstract and constraints, from the slow session -------------------------
+if {[setting VIEW_ROLE] eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $directory/$top.lef
+    write_sdc $directory/$top.sdc
+}
