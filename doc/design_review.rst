@@ -34,7 +34,7 @@ R5    major    64 entries gave 98.5% of the rate and 5        Output queue head 
                cycles of latency                              pick in S3: 63-cycle turnaround              latency goals)
 R6    critical Valid bits in the SRAMs survive a core reset   Valid bits are flops cleared by reset and    bench run core_reset (MSI in the first
                and a lookup reads stale or unknown words      invalidate-all; own read-before-write models cycle after reset misses); four-state
-                                                                                                           reset simulation
+                                                                                                           reset simulation (make reset-x)
 R7    major    Responses to traffic from before a core reset  AXI subordinate resets with rst_n; 256-cycle bench run core_reset
                land on new transfers                          window after reset
 R8    major    The replay room check admits one request too   Admit only while free slots outnumber the    xlate assertion (no write to a full

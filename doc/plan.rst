@@ -337,6 +337,15 @@ stage. The flops are swapped for scan flops after the floorplan and the chains
 are stitched by location after the first global placement. Reset synchronizers
 are not scanned and are held inactive in shift mode by scan_mode.
 
+Two checks of the project's own cover what sign-off does not. ``make
+scan-shift`` shifts a pattern through every chain of the placed (and
+``scan-shift-routed`` of the routed) netlist in shift mode at 10 ns, with the
+chain lengths and order read from the flow's chain report, and expects it at
+``scan_out`` with the polarity that the QN-only scan flops give. ``make
+reset-x`` runs the RTL and the synthesized netlist in four states through a
+power-on reset and fails if any control output is unknown afterwards. Each
+has a fault target that must fail (``reset-x-fault``, ``scan-shift-fault``).
+
 11 Verification
 ===============
 

@@ -5,10 +5,14 @@
 include = "signoff/its.limits.toml"
 design  = "design.json"
 
+# A run on a copied database names its folder with -D its_build=...
+[vars]
+its_build = "build/its"
+
 [files]
-synth = "build/its/synth/its.v"
-def   = "build/its/final/its.def"
-gds   = "build/its/final/its.gds"
+synth = "$its_build/synth/its.v"
+def   = "$its_build/final/its.def"
+gds   = "$its_build/final/its.gds"
 
 # ---- modes -------------------------------------------------------------
 [[mode]]
@@ -130,3 +134,18 @@ reason = "held request fields, read only in the cycle that serves the synchroniz
 scheme = "qualified"
 from   = ["u_regs.resp_*_q*"]
 reason = "held response fields, stable while the acknowledgment is high"
+
+# ---- structure ---------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast", "axi_arburst",
+          "axi_arid[1]", "axi_arid[2]", "axi_arid[3]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "fixed by the specification: table writes are single 8-byte INCR beats with AWID 1, reads use ARID 0 or 1 and INCR bursts, and every address is 8-byte aligned"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "axi_rresp[0]", "axi_bresp[0]",
+          "redist_ack_data[12]", "redist_ack_data[13]", "redist_ack_data[14]", "redist_ack_data[15]"]
+reason = "ignored by the specification: registers are word-addressed with no protection check, bit 1 of RRESP and BRESP alone tells an error, and bits 15:12 of the acknowledgment are reserved"
