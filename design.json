@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=misses",
@@ -69,6 +69,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
+      "+test=capacity",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

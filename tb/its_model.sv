@@ -460,21 +460,6 @@ package its_model_pkg;
       c.wcare     = care;
     endfunction
 
-    // A word that software placed in memory while no entry of it can be
-    // cached, so only the new value is allowed.
-    function void init_word(bit [47:0] addr, bit [63:0] val);
-      word_hist  h;
-      word_rec_t r;
-      ver++;
-      h = word_of(addr);
-      r.ver     = ver;
-      r.val     = val;
-      r.has_alt = 1'b0;
-      r.alt     = 64'h0;
-      r.care    = CARE_ALL;
-      h.recs.push_back(r);
-    endfunction
-
     // A write by software straight into memory. The block may still hold the
     // old value in a cache until an invalidation.
     function void sw_write(bit [47:0] addr, bit [63:0] val);

@@ -611,6 +611,7 @@ module its_tb;
     longint    start;
     longint    h0;
     longint    w0;
+    longint    late0;
     int        pairs;
     int        k;
     devs    = '{20'h00123, 20'h45678};
@@ -630,6 +631,7 @@ module its_tb;
     model.strict_order = 1'b1;
     model.lat_on       = 1'b1;
     start = msi_taken_total;
+    late0 = ack_late_total;
     for (int n = 0; n < 6000; n++) begin
       k = (n * 7 + n / 32) % pairs;
       msi_push(devs[k / 16], 16'(k % 16));
@@ -640,6 +642,7 @@ module its_tb;
     wait_cycles(2000);
     figure_throughput = real'(msg_hs_total - h0) * 100.0 / real'(cyc - w0);
     settle("workload steady stream");
+    if (ack_late_total != late0) fail($sformatf("%0d acknowledgments were not returned 60 cycles after their message", ack_late_total - late0));
     figure_latency = model.lat_max;
     model.strict_order = 1'b0;
     model.lat_on       = 1'b0;
@@ -1085,6 +1088,49 @@ module its_tb;
     ack_random_order = 1'b0;
     ack_lat_lo       = 60;
     ack_lat_hi       = 60;
+    pool_dev.delete();
+    pool_ev.delete();
+    tracker_sweep(devs[0]);
+  endtask
+
+  // Each tracker entry in turn holds the only message that a SYNC, DISCARD
+  // or MOVALL must wait for. Messages to target 20 are held to fill the
+  // entries below it, since new messages take the lowest free entry.
+  task automatic tracker_sweep(input bit [19:0] dev);
+    bit [15:0] intid;
+    note("sync: each tracker entry holds the only message a command waits for");
+    restore_world('{dev}, '{7'd10, 7'd20, 7'd30, 7'd40}, 3);
+    cmd_mapti(dev, 16'd0, 16'h0100, 8'd0);
+    cmd_mapti(dev, 16'd1, 16'h0101, 8'd1);
+    cmd_kick();
+    wait_cmds();
+    ack_hold[20] = 1'b1;
+    for (int k = 0; k < model.tracker_entries; k++) begin
+      ack_hold[10] = 1'b1;
+      msi_push(dev, 16'd0);
+      wait_outstanding_to(10, 1);
+      case (k % 3)
+        0: cmd_sync(10);
+        1: cmd_discard(dev, 16'd0);
+        default: cmd_movall(10, 30);
+      endcase
+      cmd_kick();
+      expect_stuck($sformatf("command waiting for tracker entry %0d", k), 2);
+      ack_hold[10] = 1'b0;
+      wait_cmds();
+      if (k % 3 == 1) begin
+        intid = (k % 2 == 1) ? 16'(16'h8000 | k) : 16'(k);
+        cmd_mapti(dev, 16'd0, intid, 8'd0);
+        cmd_kick();
+        wait_cmds();
+      end
+      if (k < model.tracker_entries - 1) begin
+        msi_push(dev, 16'd1);
+        wait_outstanding_to(20, k + 1);
+      end
+    end
+    ack_hold[20] = 1'b0;
+    settle("tracker sweep");
   endtask
 
   // ==========================================================================
@@ -1306,7 +1352,7 @@ module its_tb;
   endtask
 
   // ==========================================================================
-  // Runs 6, 10 and 11: back-pressure and random mixed traffic
+  // Runs 6, 11 and 12: back-pressure and random mixed traffic
   // ==========================================================================
   task automatic default_ports();
     rd_ready_pct     = 100;
@@ -1509,6 +1555,9 @@ module its_tb;
     rst_n = 1'b1;
     released = cyc;
     u_redist.reschedule_after_reset(200, 420, 2500);
+    // Old acknowledgments of the lowest tags are held back until the SYNC
+    // below waits on new messages that carry the same tags (C5).
+    ack_hold_old_low_tags = 1'b1;
     axi_tbl_lat_lo = 4;
     axi_tbl_lat_hi = 10;
     axi_b_lat_lo   = 2;
@@ -1552,13 +1601,18 @@ module its_tb;
     wait_cmds();
     ack_hold_current_epoch = 1'b1;
     ack_hold[7] = 1'b1;
+    // One new message takes tag 0, the tag of an old acknowledgment held back.
     msi_push(devs[0], 16'd0);
-    msi_push(devs[0], 16'd4);
-    wait_outstanding_to(7, 2);
+    wait_outstanding_to(7, 1);
     cmd_sync(7);
     cmd_kick();
+    wait_cycles(100);
+    note($sformatf("core reset: %0d old acknowledgments of tags below 8 released while the SYNC waits",
+                   u_redist.old_low_tag_acks()));
+    if (!u_redist.old_ack_of_tag(0)) fail("no old acknowledgment of tag 0 left to release");
+    ack_hold_old_low_tags = 1'b0;
     while (cyc < released + 2600) expect_stuck("SYNC after the core reset", 1);
-    if (u_redist.acks_waiting() != 2) fail($sformatf("%0d acknowledgments still waiting, expected the 2 held ones",
+    if (u_redist.acks_waiting() != 1) fail($sformatf("%0d acknowledgments still waiting, expected the held one",
                                                      u_redist.acks_waiting()));
     note($sformatf("core reset: %0d acknowledgments of the old epoch were dropped", model.stale_acks));
     ack_hold[7] = 1'b0;
@@ -1819,6 +1873,22 @@ module its_tb;
     cmd_kick();
     settle("after the empty ring");
 
+    // a ring of 16384 commands, run past the half of its slots
+    note("registers: ring of 16384 commands executed beyond slot 16384");
+    reg_write(R_CTLR, 32'h0);
+    program_ring(48'h0002_0000_0000, 127);
+    reg_write(R_CTLR, 32'h1);
+    done = 0;
+    while (done < 16400) begin
+      for (int i = 0; i < 400; i++) cmd_movall(7'(i), 7'(i));
+      if (done % 2000 == 0) cmd_sync(7'd3);
+      cmd_kick();
+      done += 400;
+    end
+    wait_cmds(200000);
+    reg_expect(R_CREADR, {12'h0, 15'(model.cwriter_slot), 5'h0}, "CREADR after 16400 commands");
+    settle("ring of 16384 commands");
+
     // read-only fields of ERR_STATUS
     note("registers: ERR_STATUS fields other than VALID and OVERFLOW are read-only");
     cmd_put({12'h0, 20'h0BEEF, 24'h0, 8'hEE}, {48'h0, 16'hCAFE}, 64'h0, 64'h0);
@@ -1826,6 +1896,55 @@ module its_tb;
     settle("unknown opcode");
     reg_write(R_ERR_STATUS, 32'hFFFF_FFFC);
     settle("write to read-only error fields");
+    clear_errors();
+  endtask
+
+  // ==========================================================================
+  // Run 10: cache capacity, every way of every cache in use
+  // ==========================================================================
+  task automatic test_capacity();
+    bit [19:0] devs[$];
+    bit [6:0]  targets[$];
+    int        order[$];
+    int        d;
+    int        e;
+    targets = '{7'd5, 7'd15, 7'd25, 7'd35, 7'd45, 7'd55, 7'd65, 7'd75};
+    while (devs.size() < 160) begin
+      d = int'(rnd() % 20'hFFFFF);
+      if (!(20'(d) inside {devs})) devs.push_back(20'(d));
+    end
+    setup_block();
+    note("capacity: 160 devices of 4 events, more than the caches hold in some sets");
+    map_world(devs, 1, 4, 8, targets);
+    for (int r = 0; r < 3; r++) begin
+      order.delete();
+      for (int i = 0; i < 160 * 4; i++) order.push_back(i);
+      order.shuffle();
+      foreach (order[i]) msi_push(devs[order[i] / 4], 16'(order[i] % 4));
+      settle($sformatf("capacity pass %0d", r));
+    end
+
+    // changes to cached entries must reach every way
+    note("capacity: DISCARD, MOVI, MAPTI and INV on cached entries");
+    for (int i = 0; i < 60; i++) begin
+      d = int'(rnd() % 160);
+      e = int'(rnd() % 4);
+      case (i % 4)
+        0: cmd_discard(devs[d], 16'(e));
+        1: cmd_movi(devs[d], 16'(e), 8'(rnd() % 8));
+        2: cmd_mapti(devs[d], 16'(e), 16'(16'h6000 + i), 8'(rnd() % 8));
+        default: cmd_inv(devs[d], 16'(e));
+      endcase
+    end
+    for (int i = 0; i < 10; i++) begin
+      d = int'(rnd() % 160);
+      cmd_mapd(devs[d], 1, itt_alt_of(devs[d]), 1'b1);
+    end
+    cmd_kick();
+    wait_cmds();
+    order.shuffle();
+    foreach (order[i]) msi_push(devs[order[i] / 4], 16'(order[i] % 4));
+    settle("capacity after changes");
     clear_errors();
   endtask
 
@@ -1876,6 +1995,7 @@ module its_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "registers": test_registers();
+      "capacity": test_capacity();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -105,12 +105,14 @@ package its_tb_pkg;
   bit        ack_random_order = 1'b0;
   bit        ack_hold[128];
   bit        ack_hold_current_epoch;
+  bit        ack_hold_old_low_tags;
   bit        ack_stray;
 
   // ---- redistributor observations -------------------------------------------
   bit        pend_state[bit [22:0]];
   longint    msg_hs_total;
   longint    ack_hs_total;
+  longint    ack_late_total;
 
   // ---- MSI driver -----------------------------------------------------------
   typedef struct {

@@ -78,13 +78,30 @@ module its_tb_redist
     end
   endfunction
 
+  function automatic int old_low_tag_acks();
+    int count;
+    count = 0;
+    foreach (acks[i]) begin
+      if (acks[i].epoch != model.epoch && acks[i].tag < 8) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit old_ack_of_tag(int tag);
+    foreach (acks[i]) begin
+      if (acks[i].epoch != model.epoch && acks[i].tag == tag) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic ack_entry pick_ack();
     int       ok[$];
     int       k;
     ack_entry a;
     a = null;
     foreach (acks[i]) begin
-      if (acks[i].due <= cyc + 1 && !(ack_hold[acks[i].target] && !(ack_hold_current_epoch && acks[i].epoch != model.epoch))) begin
+      if (acks[i].due <= cyc + 1 && !(ack_hold[acks[i].target] && !(ack_hold_current_epoch && acks[i].epoch != model.epoch))
+          && !(ack_hold_old_low_tags && acks[i].epoch != model.epoch && acks[i].tag < 8)) begin
         ok.push_back(i);
       end
     end
@@ -107,6 +124,7 @@ module its_tb_redist
   function automatic ack_entry stray_ack();
     ack_entry a;
     a = new();
+    a.due  = cyc + 1;
     a.pend = chance(50);
     if (chance(50)) begin
       a.epoch = (model.epoch + int'(urange(1, 15))) % 16;
@@ -174,6 +192,7 @@ module its_tb_redist
           if (trace) note($sformatf("ack tag %0d epoch %0d pending %0d", driving.tag, driving.epoch, driving.pend));
           model.ack(driving.tag, driving.epoch, driving.pend);
           ack_hs_total++;
+          if (cyc > driving.due) ack_late_total++;
         end
         driving = null;
       end
