@@ -13,6 +13,7 @@ all: place
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tests/mutants/mutants.mk
 
 # ============================================================================
 # Continuous integration
@@ -21,11 +22,15 @@ SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_OUT   := $(BUILD)/signoff
 
-.PHONY: ci signoff-function
+.PHONY: ci signoff-function own-mutants-parallel
 
 # RTL, testbench and the locked limits
 signoff-function:
 	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out $(SIGNOFF_OUT)/function
 
-ci: signoff-function place eqcheck check-floorplan early
+# The project's own mutants stand in for sign-off's mutant check (pending).
+own-mutants-parallel:
+	$(MAKE) -j3 own-mutants
+
+ci: signoff-function own-mutants-parallel place eqcheck check-floorplan early

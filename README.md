@@ -9,9 +9,10 @@ and FF timing views, pin order and a clock-trunk report.
 
 <img src="doc/figures/its_placed.png" alt="placed design" width="480">
 
-Status: the placed trial netlist is complete (all units at full size,
-TRACKER_ENTRIES = 96). The design is not signed off: no whole sign-off run has
-been made yet.
+Status: the trial netlist is placed, and a first pass has taken it through
+the clock tree and routing to GDS, with the timing, clock, electrical,
+routing, DRC and LVS groups of sign-off passing when run alone. The design is
+not signed off: the whole sign-off run has not yet given SIGNOFF PASS.
 
 ## Targets and results
 
@@ -21,30 +22,43 @@ Figures come from the runs named, on the commits given; run records are in
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | SS setup after placement, ideal clocks | WNS no worse than -56 ps | +169.0 ps, TNS 0 | r04 | 08d27d5 |
+| SS setup after routing, with aging | WNS at least 0 | +160.1 ps | r05 | 5e3a740 |
+| hold after routing (FF) | at least 0 | +13.2 ps | r05 | 5e3a740 |
+| clk insertion delay at SS | at most 350 ps | 247 ps | r05 | 5e3a740 |
+| clk skew at SS, macros included | at most 80 ps | 37 ps | r05 | 5e3a740 |
+| clock slew at SS | at most 60 ps | 47 ps | r05 | 5e3a740 |
+| clock trunk below M5 | none | none | r05 | 5e3a740 |
+| router and DRC violations | 0 | 0 | r05 | 5e3a740 |
 | hit throughput (acknowledgments at 60 cycles) | 100 per 100 cycles | 100 | sign-off bench | 08d27d5 |
 | hit latency, request to message | at most 5 cycles | 4 | sign-off bench | 08d27d5 |
 | utilization at the floorplan | 53% | 52.99% | r04 | 08d27d5 |
-| outline | 1.5:1, long edges north and south | 172.80 x 114.48 um core | r04 | 08d27d5 |
+| outline | 1.5:1, long edges north and south | 177.12 x 118.08 um die | r04 | 08d27d5 |
 | placed standard cells | about 50,000 | 34,021 (open, see below) | r04 | 08d27d5 |
-| SLVT share | at most 32% | 0.6% placed | r04 | 08d27d5 |
-| scan chains | 16 (15 clk, 1 pclk) | 16 | r04 | 08d27d5 |
-| SS timing after routing, clock tree, IR drop, DRC, LVS | all limits | not yet measured | | |
+| SLVT share | at most 32% | 0.6% placed, 0.8% routed | r04, r05 | |
+| scan chains | 16 (15 clk, 1 pclk) | 16, flushed in simulation | r04 | 08d27d5 |
+| static IR drop | at most 3% per rail | not yet measured | | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the review table with every
 finding covered, the protocol models (`make model`), the full RTL, the
-testbench (eleven runs, all passing in sign-off's bench check), the
-constraints for both modes, and the flow through global placement with
-equivalence of the placed netlist to the RTL, sign-off's early checks and the
-floorplan check, all in CI.
+testbench (all runs passing in sign-off's bench check), the constraints for
+both modes, and the flow through global placement with equivalence of the
+placed netlist to the RTL, sign-off's early checks and the floorplan check,
+all in CI (`make ci`, about 7 minutes). The back end reaches GDS and the
+hand-off views (`make handoff`), and the project's own checks of insertion
+delay and skew, trunk layers, cell mix, scan shift and four-state reset pass.
 
 Open:
 - Size: every value of TRACKER_ENTRIES allowed (32 to 96) places well below
   50,000 cells, because the units are smaller than the plan estimated; 96
   is used and no logic is added (`runs/sizing.rst`).
-- Mutants and coverage are not yet in CI.
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
+- Mutants are not in CI: sign-off's mutant build compiles the mutated design
+  into one C++ function that the compiler could not finish within the
+  machine's memory (`signoff/pending`).
+- Coverage is not yet in CI (97.9% of lines and 96.5% of branches when run
+  alone).
+- Power, IR drop and a whole sign-off run with SIGNOFF PASS.
 
 ## Documents
 
