@@ -53,12 +53,21 @@ Open:
 - Size: every value of TRACKER_ENTRIES allowed (32 to 96) places well below
   50,000 cells, because the units are smaller than the plan estimated; 96
   is used and no logic is added (`runs/sizing.rst`).
-- Mutants are not in CI: sign-off's mutant build compiles the mutated design
-  into one C++ function that the compiler could not finish within the
-  machine's memory (`signoff/pending`).
-- Coverage is not yet in CI (97.9% of lines and 96.5% of branches when run
-  alone).
-- Power, IR drop and a whole sign-off run with SIGNOFF PASS.
+- Sign-off's mutant check is not in CI: its build compiles the mutated design
+  into one 25 MB C++ function, which took 36 minutes and up to 27 GB in the
+  first whole run. Six deliberate faults of the project's own
+  (`make own-mutants`), each caught by the bench, run in CI instead
+  (`signoff/pending`).
+- Coverage passes (at least 90% of lines and branches) in the first whole
+  sign-off run (whole1, on the layout of r05) but is not yet in CI.
+- IR drop: 4.15% on VDD at the replay buffer in whole1, against 3%
+  (`signoff/pending`).
+- In whole1, every other check that had reported by the time of this commit
+  passed: slack, clocks, electrical, sdc, constrained, exceptions,
+  crossings, equiv, rtl, gatesim, bench, coverage, power, routing,
+  placement, grid, macros, lvs and size; structure failed on constant outputs
+  and unread inputs, which are now listed with their reasons. RTL freeze is
+  not yet declared.
 
 ## Documents
 
