@@ -42,7 +42,7 @@ electrical   no slew, capacitance or fanout miss
 routing      242,469 um of signal wire, 0 router violations
 drc          0 violations beyond the 16,784 markers stock blocks have
 lvs          all pins and ports traced
-placement    35,247 placed cells, 60.6% utilization after routing
+placement    39,163 placed cells, 61.4% utilization after routing
 ============ ==========================================================
 
 3 What was found and changed

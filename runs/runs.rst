@@ -14,5 +14,6 @@ r01_place_t64 (sizing.rst)       placement    +143.4    0        -10.7     n/a  
 r02_place_t32 (sizing.rst)       placement    +127      0        n/a       n/a       n/a    18,283    29,205  d00e663
 r03_place_t96 (sizing.rst)       placement    +244.2    0        -7.9      n/a       n/a    19,770    33,662  20a3522
 r04_place (place.rst)            placement    +169.0    0        -8.6      n/a       n/a    19,782    34,021  08d27d5
-r05_route (route.rst)            GDS          +160.1    0        +13.2     0         0      18,929    35,247  5e3a740
+r05_route (route.rst)            GDS          +160.1    0        +13.2     0         0      19,782    39,163  5e3a740
+whole1 (whole1.rst)              sign-off     +160.1    0        +13.2     0         0      19,782    39,163  08d27d5
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

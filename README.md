@@ -36,7 +36,7 @@ Figures come from the runs named, on the commits given; run records are in
 | placed standard cells | about 50,000 | 34,021 (open, see below) | r04 | 08d27d5 |
 | SLVT share | at most 32% | 0.6% placed, 0.8% routed | r04, r05 | |
 | scan chains | 16 (15 clk, 1 pclk) | 16, flushed in simulation | r04 | 08d27d5 |
-| static IR drop | at most 3% per rail | not yet measured | | |
+| static IR drop | at most 3% per rail | 4.15% on VDD (open) | whole1 | 08d27d5 |
 
 ## What is closed and what is open
 
@@ -58,16 +58,13 @@ Open:
   first whole run. Six deliberate faults of the project's own
   (`make own-mutants`), each caught by the bench, run in CI instead
   (`signoff/pending`).
-- Coverage passes (at least 90% of lines and branches) in the first whole
-  sign-off run (whole1, on the layout of r05) but is not yet in CI.
-- IR drop: 4.15% on VDD at the replay buffer in whole1, against 3%
-  (`signoff/pending`).
-- In whole1, every other check that had reported by the time of this commit
-  passed: slack, clocks, electrical, sdc, constrained, exceptions,
-  crossings, equiv, rtl, gatesim, bench, coverage, power, routing,
-  placement, grid, macros, lvs and size; structure failed on constant outputs
-  and unread inputs, which are now listed with their reasons. RTL freeze is
-  not yet declared.
+- The first whole sign-off run (whole1, `runs/whole1.rst`) gave SIGNOFF
+  FAIL: mutants 83.3% caught (85% needed, five survivors listed),
+  IR drop 4.15% on VDD against 3%, structure (constant outputs and unread
+  inputs, now listed with their reasons) and record (no `runs/signoff.csv`
+  yet). Its other 25 checks passed, among them slack, clocks, drc, lvs,
+  gatesim, equiv, rtl, crossings, power and coverage (97.9% of lines, 96.5%
+  of branches). Coverage is not yet in CI, and RTL freeze is not declared.
 
 ## Documents
 
