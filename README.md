@@ -45,7 +45,7 @@ finding covered, the protocol models (`make model`), the full RTL, the
 testbench (all runs passing in sign-off's bench check), the constraints for
 both modes, and the flow through global placement with equivalence of the
 placed netlist to the RTL, sign-off's early checks and the floorplan check,
-all in CI (`make ci`, about 7 minutes). The back end reaches GDS and the
+all in CI (`make ci`, about 14 minutes). The back end reaches GDS and the
 hand-off views (`make handoff`), and the project's own checks of insertion
 delay and skew, trunk layers, cell mix, scan shift and four-state reset pass.
 
