@@ -4,14 +4,15 @@
 
 # Each entry is NAME:UNIT:RUN. The fault in tests/mutants/NAME.sed is applied
 # to a copy of rtl/UNIT.sv, the bench is built on that copy, and RUN must then
-# fail or hang. This stands in for sign-off's mutant check, whose build does
-# not finish on this machine.
+# fail or hang. They stand in, in CI, for sign-off's mutant check, whose build
+# takes over half an hour and most of the machine's memory.
 OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                move_without_pending:its_cmd_exec:sync_move \
                admission_unchecked:its_xlate:misses \
                epoch_ignored:its_tracker:core_reset \
                creadr_stuck:its_cmd_fetch:commands \
-               table_read_id:its_axi_mgr:misses
+               table_read_id:its_axi_mgr:misses \
+               search_intid_always:its_tracker:sync_move
 
 MUTANT_DIR     := $(BUILD)/mutants
 MUTANT_THREADS ?= 4

@@ -55,7 +55,7 @@ Open:
   is used and no logic is added (`runs/sizing.rst`).
 - Sign-off's mutant check is not in CI: its build compiles the mutated design
   into one 25 MB C++ function, which took 36 minutes and up to 27 GB in the
-  first whole run. Six deliberate faults of the project's own
+  first whole run. Seven deliberate faults of the project's own
   (`make own-mutants`), each caught by the bench, run in CI instead
   (`signoff/pending`).
 - The first whole sign-off run (whole1, `runs/whole1.rst`) gave SIGNOFF
