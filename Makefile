@@ -24,9 +24,9 @@ SIGNOFF_OUT   := $(BUILD)/signoff
 
 .PHONY: ci signoff-function own-mutants-parallel
 
-# RTL, testbench and the locked limits
+# RTL, testbench, coverage and the locked limits
 signoff-function:
-	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
 	    --out $(SIGNOFF_OUT)/function
 
 # The project's own mutants stand in for sign-off's mutant check (pending).
