@@ -263,9 +263,16 @@ APB             4 ns      10,000 - 4,000 - 33 = 5,967 ps (pclk)
 ----------------------------
 
 The clock trunk runs from the south-centre pin to the north macro row, about
-one core height. On M5 to M7 under a double-width rule the trunk stays well
+one core height. On M5 to M7 under a double-spacing rule the trunk stays well
 inside the 350 ps cap with the leaf levels included. Skew is bounded at 80 ps by
 the tree builder.
+
+7.4 Flat timing
+---------------
+
+The block is one flat level with no hardened partition inside it, so its own
+timing is its flat timing. Sign-off times the whole routed layout in one
+session for each mode and corner, and no timing across a hierarchy arises.
 
 8 Floorplan
 ===========
@@ -327,6 +334,27 @@ that reach the macros' M4 pins, and M7, M8 and M9 straps. The block's supply
 pins are its M9 straps. Static drop must stay within 3% per rail, with 1.2 mW
 for each 256x64, 2 mW for the 64x256 and 0.5 mW for each smaller macro added to
 the workload's power: 10.2 mW of macro power in all.
+
+The straps are listed below. Pitches are for one net, and VDD and VSS
+alternate.
+
+======= ========== ========== ========== =========================
+Layer   Direction  Width (um) Pitch (um) Purpose
+======= ========== ========== ========== =========================
+M1, M2  horizontal 0.018      row height cell rails
+M5      vertical   0.12       10.8       rails to M6
+M5      vertical   0.12       2.7        over macros, to M4 pins
+M6      horizontal 0.288      5.4        macros and rails to M7
+M7      vertical   0.544      10.8       to M8
+M8      horizontal 1.6        10.8       to M9
+M9      vertical   1.6        10.8       supply pins
+======= ========== ========== ========== =========================
+
+The M6 pitch is set by the smallest macro. At a pitch of 10.8 um at most one
+VDD strap crossed the 11.2 um tall replay buffer, which then saw 4.15% of drop
+(whole run whole1). At 5.4 um two cross it, and with the M7 to M9 pitch
+halved as well the drop is 1.50% on VDD and 1.01% on VSS (run r06,
+runs/ir.rst).
 
 10 Test
 =======
@@ -404,6 +432,9 @@ the largest value allowed, which brings the placed count nearest 50,000 and
 gives 32 entries of margin over the 64 needed for one translation a cycle.
 No logic is added to reach a size, so the block is about 16,000 cells below
 the plan's figure.
+
+The project's own cell check reads "about 50,000" as within 10%, so the size
+target stays open, with its figure, in the sign-off pending list.
 
 At 96 entries the cells take 4,290 um2 and the macros 6,189 um2, so the core
 is 172.7 x 114.5 um at 53.0% utilization. The north macro row needs 165.7 um,

@@ -25,7 +25,12 @@ foreach inst [$block getInsts] {
     }
 }
 set slvt_pct [expr {100.0 * $slvt / $cells}]
-puts [format "placed cells          %7d" $cells]
+set planned [setting PLANNED_CELLS]
+set spread  [expr {100.0 * ($cells - $planned) / $planned}]
+puts [format "placed cells          %7d  %+5.1f%%  planned about %s" $cells $spread $planned]
+if {abs($spread) > [setting PLANNED_CELLS_TOLERANCE_PCT]} {
+    miss [format "placed cells %d, %+.1f%% from the planned %s" $cells $spread $planned]
+}
 puts [format "SLVT cells            %7d  %5.1f%%  limit %s%%" $slvt $slvt_pct [setting SLVT_LIMIT_PCT]]
 if {$slvt_pct > [setting SLVT_LIMIT_PCT]} {
     miss [format "SLVT share %.1f%% over %s%%" $slvt_pct [setting SLVT_LIMIT_PCT]]

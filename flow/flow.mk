@@ -77,8 +77,8 @@ export PIN_CENTRE_GAP   := 2
 export TAP_CELL     := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE := 25
 export PDN_M5_PITCH    := 10.8
-export PDN_M6_PITCH    := 10.8
-export PDN_TOP_PITCH   := 21.6
+export PDN_M6_PITCH    := 5.4
+export PDN_TOP_PITCH   := 10.8
 export PDN_MACRO_PITCH := 2.7
 PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_PITCH PDN_MACRO_PITCH MACRO_HALO_X MACRO_HALO_Y
 
@@ -378,9 +378,11 @@ check-trunk: $(TRUNK_REPORT)
 	fi
 
 # ---- threshold mix, aging derate, utilization, cell count -------------------------------
-export SLVT_LIMIT_PCT := 32
-export OCV_DERATE     := 0.05
-export AGING_DERATE   := 0.04
+export SLVT_LIMIT_PCT              := 32
+export PLANNED_CELLS               := 50000
+export PLANNED_CELLS_TOLERANCE_PCT := 10
+export OCV_DERATE                  := 0.05
+export AGING_DERATE                := 0.04
 
 CHECK_CELLS = STAGE_INPUT=$(call stage_db,final) CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
               $(PNR_CMD) $(FLOW_DIR)/check_cells.tcl
@@ -388,10 +390,11 @@ CHECK_CELLS = STAGE_INPUT=$(call stage_db,final) CHECK_FLOORPLAN_FIGURES=$(CHECK
 .PHONY: check-cells
 check-cells: $(call stage_db,final)
 	$(CHECK_CELLS)
-	@if SIGNOFF_ROLE=fast $(CHECK_CELLS) > $(PNR_DIR)/check_cells_fast.log 2>&1; then \
-	    echo "check_cells passed the fast corner's derate"; exit 1; \
+	@SIGNOFF_ROLE=fast $(CHECK_CELLS) > $(PNR_DIR)/check_cells_fast.log 2>&1; \
+	if grep 'MISS: late cell derate' $(PNR_DIR)/check_cells_fast.log; then \
+	    echo "check_cells refused the fast corner's derate, as it must"; \
 	else \
-	    grep MISS $(PNR_DIR)/check_cells_fast.log; echo "check_cells refused the fast corner's derate, as it must"; \
+	    echo "check_cells passed the fast corner's derate"; exit 1; \
 	fi
 
 .PHONY: checks
@@ -414,14 +417,21 @@ picture-routed: $(FINAL_DEF)
 CLEAN_DIR := $(BUILD)/clean
 
 .PHONY: signoff signoff-here
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv of the
+# clone, which is copied back for a commit.
+SIGNOFF_RECORD ?=
+
 signoff:
 	rm -rf $(CLEAN_DIR)
 	git clone -q . $(CLEAN_DIR)
-	$(MAKE) -C $(CLEAN_DIR) BUILD=build signoff-here
+	status=0; \
+	$(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) signoff-here || status=1; \
+	if [ -n "$(SIGNOFF_RECORD)" ]; then cp $(CLEAN_DIR)/runs/signoff.csv runs/signoff.csv || status=1; fi; \
+	exit $$status
 
 # The project's checks run whatever the sign-off command finds.
 signoff-here: handoff
 	status=0; \
-	signoff run signoff/its.toml --out $(BUILD)/signoff/its || status=1; \
-	$(MAKE) check-floorplan checks || status=1; \
+	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
+	$(MAKE) check-floorplan checks reset-x scan-shift-routed || status=1; \
 	exit $$status
