@@ -16,4 +16,5 @@ r03_place_t96 (sizing.rst)       placement    +244.2    0        -7.9      n/a  
 r04_place (place.rst)            placement    +169.0    0        -8.6      n/a       n/a    19,782    34,021  08d27d5
 r05_route (route.rst)            GDS          +160.1    0        +13.2     0         0      19,782    39,163  5e3a740
 whole1 (whole1.rst)              sign-off     +160.1    0        +13.2     0         0      19,782    39,163  08d27d5
+r06_grid (ir.rst)                GDS          +168.3    0        +13.6     0         0      19,782    39,098  76c459e
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
