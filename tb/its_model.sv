@@ -891,6 +891,15 @@ package its_model_pkg;
     function void table_write(bit [47:0] addr, bit [63:0] data);
       bit found;
       found = 1'b0;
+      // The oldest command still waiting for its write takes it, so that two
+      // queued commands writing the same entry alike are told apart.
+      foreach (cmdq[i]) begin
+        if (cmdq[i].has_write && cmdq[i].waddr == addr && cmdq[i].writes_seen == 0 &&
+            ((data ^ cmdq[i].wval) & cmdq[i].wcare) == 64'h0) begin
+          cmdq[i].writes_seen++;
+          return;
+        end
+      end
       foreach (cmdq[i]) begin
         if (cmdq[i].has_write && cmdq[i].waddr == addr) begin
           found = 1'b1;
