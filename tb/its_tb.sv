@@ -297,8 +297,8 @@ module its_tb;
     repeat (n) @(posedge clk);
   endtask
 
-  // ---- helpers run in one process ------------------------------------------
-  // The simulator copies a task into every caller, so the long helpers run in
+  // ---- long tasks run in one process ----------------------------------------
+  // The simulator copies a task into every caller, so the long tasks run in
   // a server process and the callers only post a request and wait.
   localparam int OP_WAIT_CMDS = 0;
   localparam int OP_SETTLE    = 1;
@@ -328,7 +328,7 @@ module its_tb;
         OP_WAIT_CMDS: do_wait_cmds(op_int);
         OP_SETTLE:    do_settle(op_text, op_int);
         OP_CMD_PUT:   do_cmd_put();
-        default:      fail("unknown helper request");
+        default:      fail("unknown request to the task server");
       endcase
       op_done = 1'b1;
       // A step of time after each request keeps long zero-time batches within
@@ -653,7 +653,7 @@ module its_tb;
   endtask
 
   // ==========================================================================
-  // Background traffic and small helpers
+  // Background traffic and small tasks
   // ==========================================================================
   bit        traffic_on;
   int        traffic_pct = 50;
@@ -753,6 +753,7 @@ module its_tb;
     end
     settle("after DISCARD and MOVI");
     clear_errors();
+    replay_head_after_fault(devs[4]);
 
     // slow walks fill the replay buffer while hits keep flowing (R8)
     note("misses: replay buffer filled while walks are slow (R8)");
@@ -806,6 +807,50 @@ module its_tb;
     ack_lat_lo       = 60;
     ack_lat_hi       = 60;
   endtask
+
+  // M2: the replay buffer holds D0, D1 and D0 again, and the walk of D1
+  // faults. The second D0 must hit on the fill made for the first, so the
+  // entries of D0 are read once, and a second read would fail.
+  task automatic replay_head_after_fault(input bit [19:0] dev);
+    bit [44:0] dte;
+    bit [44:0] ite;
+    int        dte_reads;
+    int        ite_reads;
+    longint    t0;
+    note("misses: replay entries D0, D1, D0 with a faulting walk of D1 (M2)");
+    invalidate_all();
+    dte = 45'(dte_addr(dev) >> 3);
+    ite = 45'(ite_addr(dev, 16'd2) >> 3);
+    dte_reads = table_reads(dte);
+    ite_reads = table_reads(ite);
+    axi_tbl_lat_lo = 60;
+    axi_tbl_lat_hi = 60;
+    msi_push(dev, 16'd2);
+    msi_push(20'h6D6D6, 16'd0);
+    msi_push(dev, 16'd2);
+    t0 = cyc;
+    while (table_reads(ite) == ite_reads && cyc - t0 < 4000) @(posedge clk);
+    wait_cycles(70);
+    axi_rd_err[dte] = 2'b10;
+    axi_rd_err[ite] = 2'b10;
+    axi_tbl_lat_lo = 4;
+    axi_tbl_lat_hi = 10;
+    settle("replay entries D0, D1, D0");
+    axi_rd_err.delete(dte);
+    axi_rd_err.delete(ite);
+    if (table_reads(dte) != dte_reads + 1 || table_reads(ite) != ite_reads + 1) begin
+      fail($sformatf("M2: two misses of one device and event took %0d DTE and %0d ITE reads, expected one walk",
+                     table_reads(dte) - dte_reads, table_reads(ite) - ite_reads));
+    end
+    clear_errors();
+  endtask
+
+  function automatic int table_reads(input bit [44:0] key);
+    int n;
+    n = 0;
+    if (axi_tbl_ar_count.exists(key)) n = axi_tbl_ar_count[key];
+    return n;
+  endfunction
 
   // ==========================================================================
   // Random commands
@@ -937,7 +982,103 @@ module its_tb;
     wait_cmds();
     for (int i = 0; i < 3; i++) msi_push(devs[0], 16'd5);
     settle("INV during a walk");
+    for (int kind = 0; kind < 5; kind++) walk_overtaken(devs[1 + kind], 16'(kind + 1), kind);
+    mapd_during_slow_walk(devs[2]);
     cmd_noise = 1'b0;
+  endtask
+
+  // M5: MAPD moves a device to a new ITT while the DTE read of its walk is
+  // slow. The walk must not fill the old DTE, and every later request of the
+  // device must use the new ITT.
+  task automatic mapd_during_slow_walk(input bit [19:0] dev);
+    bit [44:0] dte;
+    bit [47:0] itt;
+    int        slot;
+    int        cmd_ver;
+    longint    t0;
+    note($sformatf("commands: MAPD of device 0x%05h during a slow DTE read of its walk (M5)", dev));
+    invalidate_all();
+    itt = ITT_ALT + 48'h0000_A000_0000;
+    table_put(itt + 48'(8 * 4), {24'h0, 8'd3, 16'h7C04, 15'h0, 1'b1});
+    dte = 45'(dte_addr(dev) >> 3);
+    if (axi_tbl_ar_cyc.exists(dte)) axi_tbl_ar_cyc.delete(dte);
+    axi_tbl_lat_lo = 300;
+    axi_tbl_lat_hi = 300;
+    msi_push(dev, 16'd4);
+    t0 = cyc;
+    while (!axi_tbl_ar_cyc.exists(dte) && cyc - t0 < 4000) @(posedge clk);
+    if (!axi_tbl_ar_cyc.exists(dte)) fail("M5: the DTE was never read");
+    axi_tbl_lat_lo = 4;
+    axi_tbl_lat_hi = 10;
+    slot = model.cwriter_slot;
+    if (axi_cmd_slot_cyc.exists(slot)) axi_cmd_slot_cyc.delete(slot);
+    cmd_mapd(dev, 3, itt);
+    cmd_ver = model.ver;
+    cmd_kick();
+    t0 = cyc;
+    while (!axi_cmd_slot_cyc.exists(slot) && cyc - t0 < 4000) @(posedge clk);
+    if (!axi_cmd_slot_cyc.exists(slot)) fail("M5: the MAPD was not read while the DTE read was outstanding");
+    wait_cycles(60);
+    model.raise_floor_to(dev, 16'd4, cmd_ver);
+    wait_cmds();
+    for (int i = 0; i < 3; i++) msi_push(dev, 16'd4);
+    settle("MAPD during a slow DTE read");
+    cmd_mapd(dev, 3, itt_of(dev));
+    cmd_kick();
+    wait_cmds();
+    clear_errors();
+  endtask
+
+  // A command that changes the entry being walked arrives while the table
+  // read of the walk is held: the walk must be discarded and repeated.
+  task automatic walk_overtaken(input bit [19:0] dev, input bit [15:0] ev, input int kind);
+    bit [47:0] a;
+    bit [63:0] v;
+    int        slot;
+    int        cmd_ver;
+    longint    t0;
+    note($sformatf("commands: walk of device 0x%05h event %0d overtaken by command kind %0d", dev, ev, kind));
+    invalidate_all();
+    a = (kind == 3) ? dte_addr(dev) : ite_addr(dev, ev);
+    axi_hold[a >> 3] = 1'b1;
+    if (axi_tbl_ar_cyc.exists(a >> 3)) axi_tbl_ar_cyc.delete(a >> 3);
+    msi_push(dev, ev);
+    t0 = cyc;
+    while (!axi_tbl_ar_cyc.exists(a >> 3) && cyc - t0 < 4000) @(posedge clk);
+    if (!axi_tbl_ar_cyc.exists(a >> 3)) fail("the held table entry was never read");
+    slot = model.cwriter_slot;
+    if (axi_cmd_slot_cyc.exists(slot)) axi_cmd_slot_cyc.delete(slot);
+    case (kind)
+      0: cmd_mapti(dev, ev, 16'h7A00, 8'd5);
+      1: cmd_discard(dev, ev);
+      2: cmd_movi(dev, ev, 8'd6);
+      3: cmd_mapd(dev, 3, ITT_ALT + 48'h0000_9000_0000);
+      default: begin
+        v = mem_get(a);
+        v[31:16] = 16'h7B00;
+        mem_put(a, v);
+        model.sw_write(a, v);
+        cmd_invall();
+      end
+    endcase
+    cmd_ver = model.ver;
+    cmd_kick();
+    t0 = cyc;
+    while (!axi_cmd_slot_cyc.exists(slot) && cyc - t0 < 4000) @(posedge clk);
+    if (!axi_cmd_slot_cyc.exists(slot)) fail("the command was not read while a table read was outstanding");
+    wait_cycles(60);
+    model.raise_floor_to(dev, ev, cmd_ver);
+    axi_hold.delete(a >> 3);
+    wait_cmds();
+    msi_push(dev, ev);
+    msi_push(dev, ev);
+    settle($sformatf("walk overtaken by command kind %0d", kind));
+    if (kind == 3) begin
+      cmd_mapd(dev, 3, itt_of(dev));
+      cmd_kick();
+      wait_cmds();
+    end
+    clear_errors();
   endtask
 
   // ==========================================================================
@@ -1090,7 +1231,39 @@ module its_tb;
     ack_lat_hi       = 60;
     pool_dev.delete();
     pool_ev.delete();
+    sync_meets_admission(devs[0]);
     tracker_sweep(devs[0]);
+  endtask
+
+  // M3: a SYNC starts as soon as the MAPTI before it has its write response,
+  // which comes a fixed time after the write. The only MSI to the SYNC's
+  // target arrives one cycle later on each pass, from 6 cycles before to 7
+  // cycles after the response, to cover the cycle in which the SYNC is taken.
+  task automatic sync_meets_admission(input bit [19:0] dev);
+    longint writes;
+    longint t0;
+    note("sync: SYNC taken in the cycle a waiting MSI to its target enters the pipeline (M3)");
+    axi_b_lat_lo = 30;
+    axi_b_lat_hi = 30;
+    for (int k = 0; k < 14; k++) begin
+      ack_hold[10] = 1'b1;
+      writes = axi_tbl_writes;
+      cmd_mapti(dev, 16'd6, 16'(16'h0600 + k), 8'd1);
+      cmd_sync(10);
+      cmd_kick();
+      t0 = cyc;
+      while (axi_tbl_writes == writes && cyc - t0 < 4000) @(posedge clk);
+      if (axi_tbl_writes == writes) fail("M3: the MAPTI wrote no table entry");
+      wait_cycles(24 + k);
+      msi_push(dev, 16'd0);
+      wait_msis_taken();
+      repeat (3) poll_creadr();
+      ack_hold[10] = 1'b0;
+      wait_cmds();
+    end
+    axi_b_lat_lo = 2;
+    axi_b_lat_hi = 6;
+    settle("SYNC meeting an admission");
   endtask
 
   // Each tracker entry in turn holds the only message that a SYNC, DISCARD
@@ -1873,10 +2046,10 @@ module its_tb;
     cmd_kick();
     settle("after the empty ring");
 
-    // a ring of 16384 commands, run past the half of its slots
-    note("registers: ring of 16384 commands executed beyond slot 16384");
+    // a ring of 16512 commands, run past slot 16384
+    note("registers: ring of 16512 commands executed beyond slot 16384");
     reg_write(R_CTLR, 32'h0);
-    program_ring(48'h0002_0000_0000, 127);
+    program_ring(48'h0002_0000_0000, 128);
     reg_write(R_CTLR, 32'h1);
     done = 0;
     while (done < 16400) begin
@@ -1887,7 +2060,20 @@ module its_tb;
     end
     wait_cmds(200000);
     reg_expect(R_CREADR, {12'h0, 15'(model.cwriter_slot), 5'h0}, "CREADR after 16400 commands");
-    settle("ring of 16384 commands");
+    settle("ring of 16512 commands");
+
+    // execution resumes at CREADR, beyond slot 16384, after ENABLED was cleared
+    note($sformatf("registers: ENABLED cleared and set again at slot %0d", model.cwriter_slot));
+    reg_write(R_CTLR, 32'h0);
+    cmd_put({12'h0, 20'h4C4C4, 24'h0, 8'h44}, {48'h0, 16'h4C4C}, 64'h0, 64'h0);
+    for (int i = 0; i < 20; i++) cmd_mapc(8'(16 + i % 8), 7'(rnd()), chance(80));
+    cmd_kick();
+    wait_cycles(100);
+    reg_write(R_CTLR, 32'h1);
+    wait_cmds();
+    reg_expect(R_CREADR, {12'h0, 15'(model.cwriter_slot), 5'h0}, "CREADR after the restart beyond slot 16384");
+    settle("restart beyond slot 16384");
+    clear_errors();
 
     // read-only fields of ERR_STATUS
     note("registers: ERR_STATUS fields other than VALID and OVERFLOW are read-only");
@@ -1946,7 +2132,39 @@ module its_tb;
     foreach (order[i]) msi_push(devs[order[i] / 4], 16'(order[i] % 4));
     settle("capacity after changes");
     clear_errors();
+    device_zero_after_crowd(devs);
   endtask
+
+  // DeviceIDs 1 to 1023 pass through the device cache before DeviceID 0 is
+  // first used. With any set index that XORs DeviceID bits, at least three
+  // of them share the set of DeviceID 0 and take both of its ways, so a way
+  // whose word was never written would hit for DeviceID 0 with a zero entry.
+  task automatic device_zero_after_crowd(input bit [19:0] taken[$]);
+    bit [47:0] itt;
+    bit [19:0] crowd[$];
+    note("capacity: DeviceIDs 1 to 1023 fill the device cache before DeviceID 0 is used");
+    itt = 48'h0300_0000_0000;
+    for (int e = 0; e < 4; e++) table_put(itt + 48'(8 * e), {24'h0, 8'(e), 16'(16'h7100 + e), 15'h0, 1'b1});
+    for (int d = 0; d < 1024; d++) begin
+      if (!(20'(d) inside {taken})) begin
+        table_put(dte_addr(20'(d)), {16'h0, itt[47:8], 2'b00, 5'd1, 1'b1});
+        if (d > 0) crowd.push_back(20'(d));
+      end
+    end
+    invalidate_all();
+    foreach (crowd[i]) msi_push(crowd[i], 16'(i % 4));
+    settle("1023 devices through the device cache");
+    for (int e = 0; e < 4; e++) msi_push(20'h0, 16'(e));
+    foreach (crowd[i]) if (i % 64 == 0) msi_push(crowd[i], 16'((i + 1) % 4));
+    for (int e = 3; e >= 0; e--) msi_push(20'h0, 16'(e));
+    settle("DeviceID 0 after the crowd");
+  endtask
+
+  // A table word written by software straight into memory
+  function automatic void table_put(input bit [47:0] a, input bit [63:0] v);
+    mem_put(a, v);
+    model.sw_write(a, v);
+  endfunction
 
   // ==========================================================================
   // Run selection

@@ -147,6 +147,8 @@ module its_tb_axi
       tbl_reads_out++;
       if (table_busy() > 1) fail($sformatf("table read at 0x%012h while another table access is outstanding", araddr));
       axi_tbl_ar_cyc[t.key] = cyc;
+      if (axi_tbl_ar_count.exists(t.key)) axi_tbl_ar_count[t.key]++;
+      else axi_tbl_ar_count[t.key] = 1;
       w = mem_get(araddr);
       e = axi_rd_err.exists(t.key) ? axi_rd_err[t.key] : 2'b00;
       t.data.push_back(araddr[3] ? {w, rnd64()} : {rnd64(), w});

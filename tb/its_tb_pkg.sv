@@ -91,6 +91,7 @@ package its_tb_pkg;
 
   // ---- AXI observations -----------------------------------------------------
   longint    axi_tbl_ar_cyc[bit [44:0]];
+  int        axi_tbl_ar_count[bit [44:0]];
   longint    axi_cmd_slot_cyc[int];
   longint    axi_tbl_reads;
   longint    axi_tbl_writes;
