@@ -12,7 +12,10 @@ OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                epoch_ignored:its_tracker:core_reset \
                creadr_stuck:its_cmd_fetch:commands \
                table_read_id:its_axi_mgr:misses \
-               search_intid_always:its_tracker:sync_move
+               search_intid_always:its_tracker:sync_move \
+               dc_way1_unwritten:its:capacity \
+               fetch_index_bit14:its_cmd_fetch:registers \
+               head_flag_kept:its_xlate:misses
 
 MUTANT_DIR     := $(BUILD)/mutants
 MUTANT_THREADS ?= 4
