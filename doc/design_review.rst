@@ -61,20 +61,24 @@ C4    critical After MAPD remapped a device, its old          Every MAPD clears 
 C5    major    An acknowledgment later than the 256-cycle     A 4-bit epoch travels in each message and    bench run core_reset (acknowledgments
                window released a tag reused after a core      acknowledgment; it is cleared at power-on    after 400 cycles); message model
                reset                                          and advanced by each core reset
-M1    critical The replay head was injected again while a    An in-flight bit is set at injection and     pipeline model; xlate assertion (head
+M1    critical The replay head was injected again while a     An in-flight bit is set at injection and     pipeline model; xlate assertion (head
                copy was in flight, so one miss popped two     cleared when the copy is decided in S2; the  never looked up and in flight at once);
                entries: a request lost, a hit sent twice      head is injected only while it is clear      bench run misses
 M2    major    The looked-up flag survived a pop, so the next The flag belongs to the head entry: it       both models (fault run head_flag); bench
-               head was walked although a fill covered it     clears at every pop as well as every fill    run misses
-M3    major    A SYNC that loaded its compare register on the The compare register is loaded no earlier   pipeline model (fault run early_load);
-               edge that raised quiesce saw a valid drained   than the first cycle with quiesce            bench run sync_move
-               flag while a hit was still in S3               registered; three cycles are then the
-                                                              minimum
+               head was walked although a fill covered it     clears at every pop as well as every fill    run misses (replay D0, D1, D0: one walk
+                                                                                                           serves both D0); own mutant
+                                                                                                           head_flag_kept
+M3    major    A SYNC that loaded its compare register on the The compare register is loaded no earlier    pipeline model (fault run early_load);
+               edge that raised quiesce saw a valid drained   than the first cycle with quiesce            bench run sync_move (an MSI to the SYNC's
+               flag while a hit was still in S3               registered; three cycles are then the        target from 6 cycles before to 7 after the
+                                                              minimum                                      start); not observable at the ports to
+                                                                                                           the cycle, so no bench fault is caught
 M4    major    Read as a stall of S1 to S3, the quiesce       Quiesce stops admission at S0 only, and S1   pipeline model (fault run quiesce_stall)
                request deadlocks the pipeline                 to S3 advance until the pipeline is empty
-M5    major    A command that changed the tables while a walk The executor reads and writes the tables    message model (fault run walk_order);
-               was still in progress let that walk fill the   only after the walk in progress has ended;   bench run commands
-               old entry                                      the stale mark is a second guard
+M5    major    A command that changed the tables while a walk The executor reads and writes the tables     message model (fault run walk_order);
+               was still in progress let that walk fill the   only after the walk in progress has ended;   bench run commands (MAPD to a new ITT
+               old entry                                      the stale mark is a second guard             during a 300-cycle DTE read; a walk
+                                                                                                           overtaken by each table command)
 M6    minor    With a 4-bit epoch, an acknowledgment that     Stated in the specification: a message must  message model (fault run epoch_wrap)
                waits through 16 core resets reads as current  be answered within 16 core resets
 M7    minor    A drain after a core reset ignores messages    Stated in the specification: a drain covers  message model (fault run reset_drain);

@@ -40,7 +40,7 @@ its_cmd_exec        decode and sequencing of the nine commands, command errors  
 its_table_walk      DTE and ITE reads for misses, table reads and writes for commands    flops
 its_axi_mgr         AXI4 manager, read arbitration, output queues, response routing      flops
 its_apb_if          APB4 subordinate in the pclk domain, request crossing                flops
-its_regs            register file in the clk domain, error record, event counters       flops
+its_regs            register file in the clk domain, error record, event counters        flops
 =================== ==================================================================== ====================================
 
 Every cell that a tool must not infer stands behind a wrapper: the four SRAM
