@@ -1,6 +1,6 @@
-===========================================
+=========================================
 Run r06: power grid for the replay buffer
-===========================================
+=========================================
 
 The whole run whole1 measured 4.15% of static drop on VDD against the limit of
 3%, at the supply pins of the replay buffer. The buffer is the smallest macro

@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Run r04: placed trial netlist at 96 entries
-=========================================
+===========================================
 
 The complete RTL with TRACKER_ENTRIES = 96 was taken from a clean checkout of
 commit 08d27d5 through synthesis, floorplan, pins, taps, power grid, scan

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run r05: first pass through clock tree, routing and GDS
-=====================================================
+=======================================================
 
 The placed design at 96 entries was taken through the clock trees, global
 and detailed routing, the ECO stage, fill and the GDS stream (``make

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Runs r01 to r03: sizing of the tracker
-=====================================
+======================================
 
 The first synthesis and placement of the complete RTL were made at three
 values of TRACKER_ENTRIES, to choose the value that brings the placed cell
