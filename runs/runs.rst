@@ -17,4 +17,5 @@ r04_place (place.rst)            placement    +169.0    0        -8.6      n/a  
 r05_route (route.rst)            GDS          +160.1    0        +13.2     0         0      19,782    39,163  5e3a740
 whole1 (whole1.rst)              sign-off     +160.1    0        +13.2     0         0      19,782    39,163  08d27d5
 r06_grid (ir.rst)                GDS          +168.3    0        +13.6     0         0      19,782    39,098  76c459e
+whole2 (whole2.rst)              stopped      n/a       n/a      n/a       0         0      19,782    39,098  171c92f
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
