@@ -433,5 +433,5 @@ signoff:
 signoff-here: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
-	$(MAKE) check-floorplan checks reset-x scan-shift-routed || status=1; \
+	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed || status=1; \
 	exit $$status
