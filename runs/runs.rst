@@ -7,6 +7,10 @@ OCV, aging, the macro derate and uncertainty in; before the clock tree they
 are taken with ideal clocks. Cells are placed standard cells without taps and
 row ends. A record of each run is in the file named in the first column.
 
+The figures of the last recorded whole sign-off run (whole3) are in
+runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
+given ``SIGNOFF_RECORD=--record``.
+
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
 Run                              Stage        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Core um2  Cells   Commit
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
@@ -18,4 +22,5 @@ r05_route (route.rst)            GDS          +160.1    0        +13.2     0    
 whole1 (whole1.rst)              sign-off     +160.1    0        +13.2     0         0      19,782    39,163  08d27d5
 r06_grid (ir.rst)                GDS          +168.3    0        +13.6     0         0      19,782    39,098  76c459e
 whole2 (whole2.rst)              stopped      n/a       n/a      n/a       0         0      19,782    39,098  171c92f
+whole3 (whole3.rst)              sign-off     +174.6    0        +13.4     0         0      19,782    39,098  f60965e
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
