@@ -22,15 +22,24 @@ SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_OUT   := $(BUILD)/signoff
 
-.PHONY: ci signoff-function own-mutants-parallel
+.PHONY: ci ci-function ci-layout signoff-function own-mutants-parallel
 
-# RTL, testbench, coverage and the locked limits
+# RTL, testbench, coverage, mutants and the locked limits. The mutant check
+# compiles the mutated design as one large function, about 35 minutes and
+# 27 GB on one core, so the layout part of CI runs beside it.
 signoff-function:
-	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
+	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/function
 
-# The project's own mutants stand in for sign-off's mutant check (pending).
+# The project's own mutants add faults that only the RTL assertions catch.
 own-mutants-parallel:
 	$(MAKE) -j3 own-mutants
 
-ci: signoff-function own-mutants-parallel place eqcheck check-floorplan early
+ci-function: signoff-function
+
+ci-layout:
+	$(MAKE) own-mutants-parallel
+	$(MAKE) -j1 place eqcheck check-floorplan early
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
