@@ -439,3 +439,19 @@ target stays open, with its figure, in the sign-off pending list.
 At 96 entries the cells take 4,290 um2 and the macros 6,189 um2, so the core
 is 172.7 x 114.5 um at 53.0% utilization. The north macro row needs 165.7 um,
 so the core keeps about 7 um of margin in width.
+
+13 RTL freeze
+=============
+
+The RTL (rtl/ and the macro and cell models in models/) is frozen at commit
+c60622e. The routed design, the whole sign-off runs, the review table and
+the testbench have called for no change to it since: the misses they found
+were in the power grid, the testbench and the sign-off lists. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed in the table below with that reason.
+
+====== ======================= ===============================================
+Commit Change                  Reason
+====== ======================= ===============================================
+none
+====== ======================= ===============================================
