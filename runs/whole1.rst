@@ -40,8 +40,9 @@ DRC violations                  0
 =============================== ===========================
 
 The structure misses are fixed by listing the outputs that the specification
-fixes and the inputs it ignores, each with its reason. The IR drop comes from
-feeding the grid only at the eight M9 pin shapes: the south centre under the
-replay buffer is farthest from them. The five mutant survivors are listed in
+fixes and the inputs it ignores, each with its reason. The IR drop was first
+put down to feeding the grid only at the eight M9 pin shapes. The analysis of
+run r06 (runs/ir.rst) found the cause in the M6 pitch, which left at most one
+VDD strap across the replay buffer. The five mutant survivors are listed in
 the pending list, each needing a better test. The record check needs a run
 with ``--record``.
