@@ -1233,6 +1233,7 @@ module its_tb;
     pool_ev.delete();
     sync_meets_admission(devs[0]);
     tracker_sweep(devs[0]);
+    sync_tag_sweep(devs[0]);
   endtask
 
   // M3: a SYNC starts as soon as the MAPTI before it has its write response,
@@ -1304,6 +1305,39 @@ module its_tb;
     end
     ack_hold[20] = 1'b0;
     settle("tracker sweep");
+  endtask
+
+  // Every tag in turn carries the last message that a SYNC waits for. The
+  // target's acknowledgments are held until every tag is in use, once each,
+  // and are then returned for all tags but one.
+  task automatic sync_tag_sweep(input bit [19:0] dev);
+    int     entries;
+    longint t0;
+    entries = model.tracker_entries;
+    note("sync: each tag in turn holds the last message a SYNC waits for");
+    cmd_mapd(dev, 6, itt_alt_of(dev));
+    for (int e = 0; e < entries; e++) cmd_mapti(dev, 16'(e), 16'(16'h4000 + e), 8'd0);
+    cmd_kick();
+    wait_cmds();
+
+    for (int tag = 0; tag < entries; tag++) begin
+      ack_hold[10] = 1'b1;
+      for (int e = 0; e < entries; e++) msi_push(dev, 16'(e));
+      wait_outstanding_to(10, entries);
+      ack_hold_tag[tag] = 1'b1;
+      ack_hold[10]      = 1'b0;
+      t0 = cyc;
+      while (model.outstanding_to(10) > 1 && cyc - t0 < 2000) @(posedge clk);
+      if (model.outstanding_to(10) != 1 || !model.outstanding.exists(tag)) begin
+        fail($sformatf("tag %0d is not the last message outstanding to target 10", tag));
+      end
+      cmd_sync(10);
+      cmd_kick();
+      expect_stuck($sformatf("SYNC waiting for tag %0d alone", tag), 3);
+      ack_hold_tag[tag] = 1'b0;
+      wait_cmds();
+    end
+    settle("SYNC for each tag");
   endtask
 
   // ==========================================================================
@@ -2132,32 +2166,36 @@ module its_tb;
     foreach (order[i]) msi_push(devs[order[i] / 4], 16'(order[i] % 4));
     settle("capacity after changes");
     clear_errors();
-    device_zero_after_crowd(devs);
+    device_after_crowd(devs, 20'h00000, 48'h0300_0000_0000, 16'h7100);
+    device_after_crowd(devs, 20'hFFFFF, 48'h0310_0000_0000, 16'h7200);
   endtask
 
-  // DeviceIDs 1 to 1023 pass through the device cache before DeviceID 0 is
-  // first used. With any set index that XORs DeviceID bits, at least three
-  // of them share the set of DeviceID 0 and take both of its ways, so a way
-  // whose word was never written would hit for DeviceID 0 with a zero entry.
-  task automatic device_zero_after_crowd(input bit [19:0] taken[$]);
-    bit [47:0] itt;
+  // The other 1023 DeviceIDs of the aligned block of 1024 that holds the
+  // device under test pass through the device cache before it is first used.
+  // With any set index that XORs DeviceID bits, at least three of them share
+  // its set and take both of its ways. A way whose word was never written
+  // then reads as zero or as all ones, which is the tag of DeviceID 0 or of
+  // DeviceID 0xFFFFF when the tag is made of DeviceID bits.
+  task automatic device_after_crowd(input bit [19:0] taken[$], input bit [19:0] dev, input bit [47:0] itt,
+                                    input bit [15:0] intid);
     bit [19:0] crowd[$];
-    note("capacity: DeviceIDs 1 to 1023 fill the device cache before DeviceID 0 is used");
-    itt = 48'h0300_0000_0000;
-    for (int e = 0; e < 4; e++) table_put(itt + 48'(8 * e), {24'h0, 8'(e), 16'(16'h7100 + e), 15'h0, 1'b1});
-    for (int d = 0; d < 1024; d++) begin
-      if (!(20'(d) inside {taken})) begin
-        table_put(dte_addr(20'(d)), {16'h0, itt[47:8], 2'b00, 5'd1, 1'b1});
-        if (d > 0) crowd.push_back(20'(d));
+    bit [19:0] d;
+    note($sformatf("capacity: the rest of its block of 1024 fills the device cache before DeviceID 0x%05h is used", dev));
+    for (int e = 0; e < 4; e++) table_put(itt + 48'(8 * e), {24'h0, 8'(e), intid + 16'(e), 15'h0, 1'b1});
+    for (int x = 0; x < 1024; x++) begin
+      d = dev ^ 20'(x);
+      if (!(d inside {taken})) begin
+        table_put(dte_addr(d), {16'h0, itt[47:8], 2'b00, 5'd1, 1'b1});
+        if (x > 0) crowd.push_back(d);
       end
     end
     invalidate_all();
     foreach (crowd[i]) msi_push(crowd[i], 16'(i % 4));
-    settle("1023 devices through the device cache");
-    for (int e = 0; e < 4; e++) msi_push(20'h0, 16'(e));
+    settle($sformatf("1023 devices around 0x%05h through the device cache", dev));
+    for (int e = 0; e < 4; e++) msi_push(dev, 16'(e));
     foreach (crowd[i]) if (i % 64 == 0) msi_push(crowd[i], 16'((i + 1) % 4));
-    for (int e = 3; e >= 0; e--) msi_push(20'h0, 16'(e));
-    settle("DeviceID 0 after the crowd");
+    for (int e = 3; e >= 0; e--) msi_push(dev, 16'(e));
+    settle($sformatf("DeviceID 0x%05h after the crowd", dev));
   endtask
 
   // A table word written by software straight into memory

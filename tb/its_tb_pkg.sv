@@ -105,6 +105,7 @@ package its_tb_pkg;
   int        ack_lat_hi       = 60;
   bit        ack_random_order = 1'b0;
   bit        ack_hold[128];
+  bit        ack_hold_tag[128] = '{default: 1'b0};
   bit        ack_hold_current_epoch;
   bit        ack_hold_old_low_tags;
   bit        ack_stray;

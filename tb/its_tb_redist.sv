@@ -101,7 +101,8 @@ module its_tb_redist
     a = null;
     foreach (acks[i]) begin
       if (acks[i].due <= cyc + 1 && !(ack_hold[acks[i].target] && !(ack_hold_current_epoch && acks[i].epoch != model.epoch))
-          && !(ack_hold_old_low_tags && acks[i].epoch != model.epoch && acks[i].tag < 8)) begin
+          && !(ack_hold_old_low_tags && acks[i].epoch != model.epoch && acks[i].tag < 8)
+          && !(ack_hold_tag[acks[i].tag] && acks[i].epoch == model.epoch)) begin
         ok.push_back(i);
       end
     end
