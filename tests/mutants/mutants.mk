@@ -4,8 +4,11 @@
 
 # Each entry is NAME:UNIT:RUN. The fault in tests/mutants/NAME.sed is applied
 # to a copy of rtl/UNIT.sv, the bench is built on that copy, and RUN must then
-# fail or hang. They stand in, in CI, for sign-off's mutant check, whose build
-# takes over half an hour and most of the machine's memory.
+# fail or hang. They run in CI beside sign-off's own mutant check, and keep
+# faults that its draw does not hold, some of them caught only by the RTL
+# assertions that its mutant runs leave out. An entry that ends in :ones is
+# run a second time with every flop and memory word starting at one, as in
+# sign-off's mutant runs, and must fail from both starts.
 OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                move_without_pending:its_cmd_exec:sync_move \
                admission_unchecked:its_xlate:misses \
@@ -13,6 +16,7 @@ OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                creadr_stuck:its_cmd_fetch:commands \
                table_read_id:its_axi_mgr:misses \
                search_intid_always:its_tracker:sync_move \
+               entry37_intid_always:its_tracker:sync_move:ones \
                dc_way1_unwritten:its:capacity \
                fetch_index_bit14:its_cmd_fetch:registers \
                head_flag_kept:its_xlate:misses
@@ -24,6 +28,7 @@ MUTANT_TIMEOUT ?= 120
 mutant_name = $(word 1,$(subst :, ,$(1)))
 mutant_unit = $(word 2,$(subst :, ,$(1)))
 mutant_run  = $(word 3,$(subst :, ,$(1)))
+mutant_ones = $(word 4,$(subst :, ,$(1)))
 
 .PHONY: own-mutants
 
@@ -40,14 +45,18 @@ $(MUTANT_DIR)/$(call mutant_name,$(1)).caught: tests/mutants/$(call mutant_name,
 	    $(subst rtl/$(call mutant_unit,$(1)).sv,$(MUTANT_DIR)/$(call mutant_name,$(1))/$(call mutant_unit,$(1)).sv,$(BENCH_RTL)) \
 	    $(wildcard models/*.sv) $(BENCH_FILES) > $(MUTANT_DIR)/$(call mutant_name,$(1))/build.log 2>&1 \
 	    || { echo "mutant $(call mutant_name,$(1)): bench build failed"; exit 1; }
-	@log=$(MUTANT_DIR)/$(call mutant_name,$(1))/run.log; \
-	timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/$(call mutant_name,$(1))/obj/bench +test=$(call mutant_run,$(1)) \
-	    +period_ns=1.111 > $$$$log 2>&1; \
-	last=$$$$(grep -v -E '^(- |FIGURE )' $$$$log | grep -v '^\s*$$$$' | tail -1); \
-	if [ "$$$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Error' $$$$log; then \
-	    echo "mutant $(call mutant_name,$(1)): SURVIVED run $(call mutant_run,$(1))"; exit 1; \
-	fi; \
-	echo "mutant $(call mutant_name,$(1)): caught by run $(call mutant_run,$(1)) ($$$$(grep -m1 -E "BENCH FAIL|Error|FAIL" $$$$log | cut -c1-100))"; \
+	@for start in zeros $(call mutant_ones,$(1)); do \
+	    log=$(MUTANT_DIR)/$(call mutant_name,$(1))/run.$$$$start.log; \
+	    reset_value=; \
+	    if [ $$$$start = ones ]; then reset_value=+verilator+rand+reset+1; fi; \
+	    timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/$(call mutant_name,$(1))/obj/bench $$$$reset_value +test=$(call mutant_run,$(1)) \
+	        +period_ns=1.111 > $$$$log 2>&1; \
+	    last=$$$$(grep -v -E '^(- |FIGURE )' $$$$log | grep -v '^\s*$$$$' | tail -1); \
+	    if [ "$$$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Error' $$$$log; then \
+	        echo "mutant $(call mutant_name,$(1)): SURVIVED run $(call mutant_run,$(1)) from $$$$start"; exit 1; \
+	    fi; \
+	    echo "mutant $(call mutant_name,$(1)): caught by run $(call mutant_run,$(1)) from $$$$start ($$$$(grep -m1 -E "BENCH FAIL|Error|FAIL" $$$$log | cut -c1-100))"; \
+	done; \
 	touch $$@
 endef
 
