@@ -23,4 +23,5 @@ whole1 (whole1.rst)              sign-off     +160.1    0        +13.2     0    
 r06_grid (ir.rst)                GDS          +168.3    0        +13.6     0         0      19,782    39,098  76c459e
 whole2 (whole2.rst)              stopped      n/a       n/a      n/a       0         0      19,782    39,098  171c92f
 whole3 (whole3.rst)              sign-off     +174.6    0        +13.4     0         0      19,782    39,098  f60965e
+ci157 (whole3.rst)               CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     157a259
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

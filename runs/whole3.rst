@@ -79,14 +79,23 @@ Mutant                                       Draw     Reason it survives
 u_dc_way1.we stuck at 0                      all      only costs walks when the macro
                                                       starts from ones
 command buffer write data bit 57 stuck at 0  all      a field the specification ignores
-'~compare_match_intid_q' stuck at 0          all      one entry of 96; needs a SYNC test
-                                                      that holds each tag last in turn
+'~compare_match_intid_q' stuck at 0          all      one entry of 96; caught since by
+                                                      the SYNC sweep (run ci157)
 stall inverted in the collection macro's     all      redundant re-read during a stall
 enable
 table walker 'finishing' stuck at 1          control  not found by the bench
 fill_want ignores the quiesce request        control  caught only by an RTL assertion
 APB request clear condition stuck at 1       control  not found by the bench
 ============================================ ======== ===================================
+
+After whole3 the bench gained a SYNC against each of the 96 tracker tags held
+last in turn (commit a3097cf). In ``make ci`` from a clean clone of 157a259
+(run ci157, about 48 minutes) the mutant check then caught 27 of 30 (90%)
+and 17 of 20 in control logic; the tracker survivor is caught, and the own
+mutant entry37_intid_always is caught from zero and all-ones starts. The
+device-cache survivor only costs walks: from an all-ones start the unwritten
+word reads a SIZE of 31, which accepts every EventID, and every later walk
+reads the DTE from memory again, so no port shows it.
 
 3 Own checks
 ============

@@ -39,7 +39,7 @@ Figures come from the runs named, on the commits given; run records are in
 | SLVT share | at most 32% | 1.1% | whole3 (own check) | f60965e |
 | scan chains | 16 (15 clk, 1 pclk) | 16, flushed in simulation | whole3 (own check) | f60965e |
 | lines and branches covered | 90% | 97.9%, 96.5% | whole3 | f60965e |
-| mutants caught | 85% of all, 70% of control | 86.7%, 85% | whole3 | f60965e |
+| mutants caught | 85% of all, 70% of control | 86.7%, 85%; 90%, 85% after the SYNC sweep | whole3; ci157 | f60965e; 157a259 |
 
 ## What is closed and what is open
 
@@ -50,22 +50,24 @@ hand-off views (`make handoff`). `make signoff` rebuilds the block from a
 clean clone, runs the sign-off command and the project's own checks: floorplan
 and scan, insertion delay and skew, trunk layers, cell mix and derate,
 four-state reset and scan shift of the routed netlist. CI (`make ci`) runs the
-sign-off checks of the RTL and testbench with coverage and mutants, ten own
+sign-off checks of the RTL and testbench with coverage and mutants, eleven own
 mutants, the flow through placement with equivalence of the placed netlist,
-sign-off's early checks and the floorplan check.
+sign-off's early checks and the floorplan check. The RTL has been frozen since
+c60622e; the testbench has gained tests since whole3, which the CI run ci157
+of 157a259 passed.
 
 Open:
 - Size: every value of TRACKER_ENTRIES allowed (32 to 96) places well below
   50,000 cells, because the units are smaller than the plan estimated; 96
   is used and no logic is added (`runs/sizing.rst`). The own cell check
   misses, and the row stands in `signoff/pending`.
-- Seven mutants survive in whole3 (`runs/whole3.rst`), within the bars. The
-  device-cache way 1 and tracker INTID-compare survivors have own versions
-  that the bench catches, but the sign-off versions need a test that does not
-  rely on zero SRAM contents and a SYNC test that holds each tracker entry
-  last in turn.
-- The mutant check takes about 35 minutes and 27 GB, so CI takes about an
-  hour.
+- Six mutants survive in the CI run ci157, within the bars
+  (`runs/whole3.rst`): device-cache way 1 never written, which only costs
+  walks; a command bit that the specification ignores; a redundant re-read of
+  the collection macro in a stall; and three in control logic, of which one
+  is seen only by an RTL assertion that the mutant runs leave out.
+- CI takes about 45 minutes (48 in ci157), over the 20-minute aim, because
+  the mutant check compiles the mutated design for about 35 minutes.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
   command's start is not visible at the ports to the cycle.
