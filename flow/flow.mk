@@ -122,7 +122,7 @@ $(call stage_db,$(1)): $(PNR_DIR)/$(1).sum
 endef
 
 # ---- targets -------------------------------------------------------------------
-.PHONY: synth floorplan place eqcheck early check-floorplan picture pnr-script FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan picture pnr-script FORCE
 
 FORCE:
 
@@ -160,7 +160,7 @@ place: $(call stage_db,repair)
 # ---- equivalence of the placed netlist with the RTL ---------------------------
 EQ_DIR := $(ITS_BUILD)/equivalence
 
-eqcheck: $(call stage_db,repair)
+equivalence: $(call stage_db,repair)
 	$(EQ_CMD) $(PLACE_DIR)/its.v $(EQ_DIR)
 
 # ---- floorplan and scan targets on the placed design ----------------------------
