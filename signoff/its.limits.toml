@@ -1,7 +1,7 @@
 # ITS command processor: the specification's limits
 kind = "block"
 kit  = "asap7"
-cells = 100000                          # twice the planned 50,000 cells
+cells = 80000                           # twice the planned size of about 40,000 placed cells
 
 [timing]
 max_slew_ns = 0.100                     # data nets at SS
@@ -79,3 +79,7 @@ min    = 100
 [[goal]]
 figure = "bench_hit_latency_cycles"     # registered request to registered message
 max    = 5
+
+[[goal]]
+figure = "die_area_um2"                 # 177.12 x 118.08 um, 1.5:1 at 53% starting utilization
+max    = 20915
