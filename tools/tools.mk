@@ -15,6 +15,7 @@ TOOL_THREADS ?= 8
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
 SYNTH_EFFORT ?= medium
 SYNTH_THREADS = $(TOOL_THREADS)
+UNIT_SIZES_CMD = $(GATESYN) tools/unit_sizes.tcl
 
 # ---- place and route ---------------------------------------------------------
 # One stage script a run; the stage reads its settings from the environment.
