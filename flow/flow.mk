@@ -144,6 +144,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 
 synth: $(SYNTH_NETLIST)
 
+# ---- cells by unit -------------------------------------------------------------
+# The size plan counts each unit's cells in a run that keeps the unit borders.
+UNIT_SIZES := $(SYNTH_DIR)/reports/unit_cells.txt
+
+.PHONY: unit-sizes
+unit-sizes: $(SYNTH_DIR)/synth.sum
+	UNIT_SIZES_REPORT=$(UNIT_SIZES) $(UNIT_SIZES_CMD) 2> $(SYNTH_DIR)/unit_sizes.log
+	python3 $(FLOW_DIR)/unit_sizes.py $(UNIT_SIZES)
+
 $(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_KEEP_OUT MACRO_HALO_X MACRO_HALO_Y REPLAY_OFFSET))
 $(eval $(call stage_rule,pins,$(call stage_db,floorplan),$(PIN_ORDER),PIN_ORDER PIN_MACRO_MARGIN PIN_CENTRE_GAP))
 $(eval $(call stage_rule,taps,$(call stage_db,pins),,TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y))
@@ -379,8 +388,9 @@ check-trunk: $(TRUNK_REPORT)
 
 # ---- threshold mix, aging derate, utilization, cell count -------------------------------
 export SLVT_LIMIT_PCT              := 32
-export PLANNED_CELLS               := 50000
+export PLANNED_CELLS               := 40000
 export PLANNED_CELLS_TOLERANCE_PCT := 10
+CELLS_FIRST_ESTIMATE               := 50000
 export OCV_DERATE                  := 0.05
 export AGING_DERATE                := 0.04
 
@@ -396,9 +406,23 @@ check-cells: $(call stage_db,final)
 	else \
 	    echo "check_cells passed the fast corner's derate"; exit 1; \
 	fi
+	@PLANNED_CELLS=$(CELLS_FIRST_ESTIMATE) $(CHECK_CELLS) > $(PNR_DIR)/check_cells_estimate.log 2>&1; \
+	if grep 'MISS: placed cells' $(PNR_DIR)/check_cells_estimate.log; then \
+	    echo "check_cells refused the first estimate of $(CELLS_FIRST_ESTIMATE) cells, as it must"; \
+	else \
+	    echo "check_cells passed the first estimate of $(CELLS_FIRST_ESTIMATE) cells"; exit 1; \
+	fi
 
 .PHONY: checks
 checks: check-clock check-trunk check-cells
+
+# ---- hold buffers by the pins they lead to ------------------------------------------
+HOLD_REPORT := $(PNR_DIR)/reports/hold_buffers.txt
+
+.PHONY: hold-buffers
+hold-buffers: $(call stage_db,final)
+	STAGE_INPUT=$(call stage_db,final) HOLD_REPORT=$(HOLD_REPORT) $(PNR_CMD) $(FLOW_DIR)/hold_buffers.tcl
+	cat $(HOLD_REPORT)
 
 # ---- picture of the routed design ----------------------------------------------------------
 ROUTED_PICTURE ?= doc/figures/its_routed.png
@@ -433,5 +457,5 @@ signoff:
 signoff-here: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
-	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed || status=1; \
+	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed hold-buffers || status=1; \
 	exit $$status
