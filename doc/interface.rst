@@ -175,6 +175,44 @@ the order between messages for different requests is free. The order of
 set-pending messages that all hit without any command in between is the order
 of their requests.
 
+4.4 Caches and memory reads
+---------------------------
+
+DTEs are cached in a device cache of 256 sets of two ways, and ITEs in a
+translation cache of 256 sets of four ways. The sets are chosen as follows,
+where d is the DeviceID, e the EventID and ^ the bitwise exclusive OR:
+
+=================== =================================================================
+Cache               Set index
+=================== =================================================================
+device cache        d[7:0] ^ d[15:8] ^ {4'b0, d[19:16]}
+translation cache   e[7:0] ^ e[15:8] ^ {d[3:0], d[7:4]} ^ d[15:8] ^ {4'b0, d[19:16]}
+=================== =================================================================
+
+A request whose DTE and ITE are both cached makes no memory access. A request
+that misses in either cache is walked: the block reads its DTE, then, if the
+DTE is valid and the EventID in range, its ITE, one table read each. When the
+ITE is valid too, the walk fills both caches. A fill takes an empty way of
+the set if there is one, and otherwise replaces one entry of that set (which
+one is free).
+
+An entry stays cached until a fill replaces it, a core reset, or a command
+removes it. The commands remove entries as follows:
+
+=========================== ============================================================
+Command                     Entries removed
+=========================== ============================================================
+MAPD                        every DTE in the device-cache set of its DeviceID, and every
+                            cached ITE
+MAPTI, MOVI, DISCARD, INV   every ITE in the translation-cache set of its DeviceID and
+                            EventID
+INVALL                      every cached DTE and ITE
+=========================== ============================================================
+
+Two devices whose DeviceIDs share a device-cache set therefore both stay
+cached, and their later requests read no DTE again, as long as no third device
+of that set is filled and no command above removes them.
+
 5 Redistributor port
 ====================
 
