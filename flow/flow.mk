@@ -290,10 +290,11 @@ gds: $(FINAL_GDS)
 # ============================================================================
 # Hand-off views
 # ============================================================================
-HANDOFF_DIR  := $(ITS_BUILD)/handoff
-VIEW_SDC_DIR := $(ITS_BUILD)/view_constraints
-VIEW_SDC     := $(VIEW_SDC_DIR)/func.sdc
-TRUNK_REPORT := $(HANDOFF_DIR)/$(TOP)_clock_trunk.txt
+HANDOFF_DIR    := $(ITS_BUILD)/handoff
+VIEW_SDC_DIR   := $(ITS_BUILD)/view_constraints
+VIEW_SDC       := $(VIEW_SDC_DIR)/func.sdc
+VIEW_SHIFT_SDC := $(VIEW_SDC_DIR)/shift.sdc
+TRUNK_REPORT   := $(HANDOFF_DIR)/$(TOP)_clock_trunk.txt
 
 export HANDOFF_DIR
 
@@ -301,8 +302,8 @@ $(HANDOFF_DIR):
 	mkdir -p $@
 
 # ---- constraints of the views ------------------------------------------------------
-# A copy of the functional constraints without the driving cells, which the
-# timing model would count into every arc.
+# A copy of the constraints of both modes without the driving cells, which
+# the timing model would count into every arc.
 $(VIEW_SDC): $(SDC_FILES)
 	rm -rf $(VIEW_SDC_DIR)
 	mkdir -p $(VIEW_SDC_DIR)
@@ -312,22 +313,35 @@ $(VIEW_SDC): $(SDC_FILES)
 
 # ---- timing views, parasitics, abstract ----------------------------------------------
 # One session a corner. The slow session also writes the LEF abstract and
-# the constraints as the timer holds them.
+# the constraints of each mode as the timer holds them.
 VIEW_FILES = $(call stage_db,final) $(VIEW_SDC) $(FLOW_DIR)/views.tcl | $(HANDOFF_DIR)
 
 define view_rule
 $(HANDOFF_DIR)/$(TOP)_$(1).lib: $(VIEW_FILES)
 	VIEW_DB=$(call stage_db,final) VIEW_LIBS="$(2)" VIEW_ROLE=$(3) VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) \
-	    $(PNR_CMD) -log $(PNR_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl
+	    VIEW_SHIFT_SDC=$(VIEW_SHIFT_SDC) $(PNR_CMD) -log $(PNR_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl
 endef
 
 $(eval $(call view_rule,SS,$(SLOW_LIBS),slow))
 $(eval $(call view_rule,FF,$(FAST_LIBS),fast))
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/$(TOP)_SS.lib
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/$(TOP)_SS.lib
 	@test -f $@
 $(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TOP)_FF.lib
 	@test -f $@
+
+# ---- constraints that stand alone --------------------------------------------------
+# The project's constraints source a file of the sign-off installation, which
+# the chip team does not have. A written SDC that sources any file or names
+# /opt/ is refused, and the slow view is removed so that the session runs
+# again.
+HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+
+sdc_alone = ! grep -HnE '(^|[;{[])[[:space:]]*source[[:space:]]|/opt/' $(1)
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_SS.lib
+	@test -f $@
+	@$(call sdc_alone,$@) || { echo "MISS: $@ does not stand alone"; rm -f $<; exit 1; }
 
 # ---- copies ------------------------------------------------------------------------
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS) | $(HANDOFF_DIR)
@@ -337,11 +351,140 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST) | $(HANDOFF_DIR)
 $(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER) | $(HANDOFF_DIR)
 	cp $< $@
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef .sdc .pins _clock_trunk.txt)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef .pins _clock_trunk.txt) \
+                 $(HANDOFF_SDCS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+
+# ============================================================================
+# Read-back of the hand-off views
+# ============================================================================
+# Each view is read back once by the timer or the database and compared with
+# the final layout. Every part writes its section of the report, and the
+# target fails on any miss in them. Each comparison then runs once on a bad
+# input, which it must refuse.
+READ_BACK_DIR    := $(ITS_BUILD)/read_back
+READ_BACK_REPORT := $(PNR_DIR)/reports/handoff_read_back.txt
+
+# ---- ports and clocks compared --------------------------------------------------------
+# An input and an output of each interface, with the ready inputs that pop
+# the output queues, and both clocks.
+export READ_BACK_INPUTS  := msi_devid[0] axi_rdata[0] axi_awready redist_ack_data[0] redist_msg_ready \
+                            apb_pwdata[0] scan_in[0] scan_in[15]
+export READ_BACK_OUTPUTS := msi_ready axi_araddr[47] redist_msg_data[0] apb_prdata[0] scan_out[0] scan_out[15]
+export READ_BACK_CLOCKS  := clk pclk
+
+# A view arc and the flat figure may differ by this much (ps). The view
+# applies the top's late cell derate to the wire delays inside an output
+# arc too, which the flat timing derates by the smaller net figure.
+export READ_BACK_TOLERANCE   := 3
+export READ_BACK_ENVIRONMENT := $(CONSTRAINTS_DIR)/environment.tcl
+
+$(READ_BACK_DIR):
+	mkdir -p $@
+
+# ---- abstract ---------------------------------------------------------------------------
+READ_BACK_LEF_CMD = STAGE_INPUT=$(call stage_db,final) READ_BACK_PINS=$(HANDOFF_DIR)/$(TOP).pins \
+                    $(PNR_CMD) $(FLOW_DIR)/read_back_lef.tcl
+
+$(READ_BACK_DIR)/lef.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins $(call stage_db,final) \
+                          $(FLOW_DIR)/read_back_lef.tcl | $(READ_BACK_DIR)
+	READ_BACK_LEF=$< READ_BACK_SECTION=$@ $(READ_BACK_LEF_CMD) > $(READ_BACK_DIR)/lef.log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/lef.log; exit 1; }
+
+# ---- timing views against flat timing, one corner a session -------------------------------
+READ_BACK_ARCS := $(FLOW_DIR)/read_back_arcs.tcl
+
+define read_back_rule
+$(READ_BACK_DIR)/flat_$(1).tcl: $(call stage_db,final) $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEW_SDC) \
+                                $(FLOW_DIR)/read_back_flat.tcl $(READ_BACK_ARCS) | $(READ_BACK_DIR)
+	READ_BACK_DB=$(call stage_db,final) READ_BACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef VIEW_SDC=$(VIEW_SDC) \
+	    VIEW_LIBS="$(2)" VIEW_ROLE=$(3) READ_BACK_DATA=$$@ \
+	    $(PNR_CMD) $(FLOW_DIR)/read_back_flat.tcl > $(READ_BACK_DIR)/flat_$(1).log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/flat_$(1).log; exit 1; }
+
+$(READ_BACK_DIR)/view_$(1).txt: $(READ_BACK_DIR)/flat_$(1).tcl $(HANDOFF_DIR)/$(TOP)_$(1).lib \
+                                $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc \
+                                $(FLOW_DIR)/read_back_view.tcl $(READ_BACK_ARCS)
+	READ_BACK_DATA=$$< READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_$(1).lib VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
+	    READ_BACK_SECTION=$$@ $(READ_BACK_VIEW_CMD) > $(READ_BACK_DIR)/view_$(1).log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/view_$(1).log; exit 1; }
+endef
+
+READ_BACK_VIEW_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v READ_BACK_LEF=$(HANDOFF_DIR)/$(TOP).lef \
+                     READ_BACK_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc $(PNR_CMD) $(FLOW_DIR)/read_back_view.tcl
+
+$(eval $(call read_back_rule,SS,$(SLOW_LIBS),slow))
+$(eval $(call read_back_rule,FF,$(FAST_LIBS),fast))
+
+# ---- each written SDC alone on the routed netlist --------------------------------------------
+READ_BACK_SDC_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(PNR_CMD) $(FLOW_DIR)/read_back_sdc.tcl
+
+$(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read_back_sdc.tcl | $(READ_BACK_DIR)
+	READ_BACK_SDC=$< READ_BACK_SECTION=$@ $(READ_BACK_SDC_CMD) > $(READ_BACK_DIR)/sdc_$*.log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/sdc_$*.log; exit 1; }
+
+# ---- report -------------------------------------------------------------------------------------
+READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt sdc_func.txt sdc_shift.txt)
+
+# Every section ends on its result line; one that does not was cut short.
+$(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
+	@for section in $^; do \
+	    tail -1 $$section | grep -q '^RESULT ' || { echo "$$section has no result line"; exit 1; }; \
+	done
+	{ for section in $^; do cat $$section; echo; done; \
+	  grep -h '^RESULT ' $^; } > $@.new
+	mv $@.new $@
+
+# ---- bad inputs -------------------------------------------------------------------------------
+# A LEF with a wrong height and a renamed pin, a view of the wrong corner, an
+# SDC that has lost the budget of one output, and two SDCs that read other
+# files. Each comparison must report misses on its bad input.
+BAD_DIR := $(READ_BACK_DIR)/bad
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
+	@cat $(READ_BACK_REPORT)
+	@for sdc in $(HANDOFF_SDCS); do $(call sdc_alone,$$sdc) || exit 1; done
+	rm -rf $(BAD_DIR)
+	mkdir -p $(BAD_DIR)
+	sed -e 's/^\(  SIZE [0-9.]* BY \)[0-9.]*/\1100.00/' \
+	    -e 's/^\(  PIN\|  END\) apb_paddr\[0\]$$/\1 apb_address_0/' $(HANDOFF_DIR)/$(TOP).lef > $(BAD_DIR)/$(TOP).lef
+	@READ_BACK_LEF=$(BAD_DIR)/$(TOP).lef READ_BACK_SECTION=$(BAD_DIR)/lef.txt $(READ_BACK_LEF_CMD) > $(BAD_DIR)/lef.log 2>&1; \
+	if grep '^MISS' $(BAD_DIR)/lef.txt; then \
+	    echo "the LEF read-back refused a wrong outline and pin name, as it must"; \
+	else \
+	    echo "the LEF read-back did not refuse a wrong outline and pin name"; exit 1; \
+	fi
+	@READ_BACK_DATA=$(READ_BACK_DIR)/flat_SS.tcl READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_FF.lib VIEW_CORNER=FF \
+	    VIEW_LIBS="$(FAST_LIBS)" READ_BACK_SECTION=$(BAD_DIR)/view.txt $(READ_BACK_VIEW_CMD) > $(BAD_DIR)/view.log 2>&1; \
+	if grep -q '^MISS' $(BAD_DIR)/view.txt; then \
+	    grep '^MISS' $(BAD_DIR)/view.txt | head -3; \
+	    echo "the view read-back refused the FF view against SS timing, as it must"; \
+	else \
+	    echo "the view read-back did not refuse the FF view against SS timing"; exit 1; \
+	fi
+	sed '/get_ports {msi_ready}/d' $(HANDOFF_DIR)/$(TOP)_func.sdc > $(BAD_DIR)/$(TOP)_func.sdc
+	@READ_BACK_SDC=$(BAD_DIR)/$(TOP)_func.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc.txt $(READ_BACK_SDC_CMD) > $(BAD_DIR)/sdc.log 2>&1; \
+	if grep '^MISS' $(BAD_DIR)/sdc.txt; then \
+	    echo "the SDC read-back refused an output without a budget, as it must"; \
+	else \
+	    echo "the SDC read-back did not refuse an output without a budget"; exit 1; \
+	fi
+	echo 'set helpers /opt/signoff/sdc.tcl' | cat $(HANDOFF_DIR)/$(TOP)_shift.sdc - > $(BAD_DIR)/$(TOP)_shift.sdc
+	@for sdc in $(CONSTRAINTS_DIR)/func.sdc $(BAD_DIR)/$(TOP)_shift.sdc; do \
+	    if $(call sdc_alone,$$sdc); then \
+	        echo "the stand-alone test did not refuse $$sdc"; exit 1; \
+	    else \
+	        echo "the stand-alone test refused $$sdc, as it must"; \
+	    fi; \
+	done
+	@if grep -q '^MISS' $(READ_BACK_REPORT); then \
+	    echo "handoff-check: the read-back found misses"; exit 1; \
+	fi
+	@echo "handoff-check: every view read back and compared"
 
 # ============================================================================
 # The project's own checks on the final layout
@@ -457,5 +600,5 @@ signoff:
 signoff-here: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
-	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed hold-buffers || status=1; \
+	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed handoff-check hold-buffers || status=1; \
 	exit $$status

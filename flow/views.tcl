@@ -41,7 +41,14 @@ report_checks -path_delay max -format end -group_path_count 5 > $timing
 report_checks -path_delay min -format end -group_path_count 5 >> $timing
 
 # ---- abstract and constraints, from the slow session -------------------------
+# The timer writes each mode's constraints flat, so that they stand alone.
+# The shift mode is read last, into a mode of its own, once everything of
+# the functional mode is written.
 if {[setting VIEW_ROLE] eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $directory/$top.lef
-    write_sdc $directory/$top.sdc
+    write_sdc $directory/${top}_func.sdc
+
+    set_mode shift
+    read_sdc -mode shift [setting VIEW_SHIFT_SDC]
+    write_sdc $directory/${top}_shift.sdc
 }
