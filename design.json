@@ -71,7 +71,11 @@
       "+test=registers",
       "+test=capacity",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=fault_reset",
+      "+test=error_clear",
+      "+test=inv_fill",
+      "+test=device_pair"
     ],
     "timescale": "1ns/1ps"
   },

@@ -533,6 +533,10 @@ module its_tb;
 
   // Waits until every request, command and message has ended, then compares
   // counters, the error record and the tables in memory with the model.
+  // record_unchecked leaves the error record to the caller, which has then
+  // checked and cleared it itself.
+  bit record_unchecked;
+
   task automatic do_settle(input string what, input int timeout);
     longint    t0;
     bit [31:0] c[4];
@@ -566,7 +570,12 @@ module its_tb;
     reg_read(R_ERR_EVENT, ev);
     model.resolve_interval();
     model.check_counters(c[0], c[1], c[2], c[3]);
-    model.check_err_record(st, dev, ev);
+    if (record_unchecked) begin
+      model.err_cands.delete();
+      model.err_events = 0;
+    end else begin
+      model.check_err_record(st, dev, ev);
+    end
     model.check_memory(mem);
     note($sformatf("settled %s: received %0d translated %0d dropped %0d commands %0d error 0x%08h, %0d failures so far",
                    what, c[0], c[1], c[2], c[3], st, model.errors));
@@ -2205,6 +2214,267 @@ module its_tb;
   endfunction
 
   // ==========================================================================
+  // Run 13: core reset in the cycle in which a walk ends in a fault
+  // ==========================================================================
+  // The DTE read of an unmapped device is answered after a fixed 8 cycles,
+  // and the core reset is asserted one cycle later on each pass, from before
+  // the answer to after the walk has ended, so that its first edge meets the
+  // end of the faulting walk on one pass. After each reset the block must
+  // start empty: no table read and no request until one is sent.
+  task automatic test_fault_reset();
+    bit [19:0] dev;
+    bit [19:0] unmapped;
+    bit [6:0]  targets[$];
+    bit [44:0] dte;
+    longint    reads;
+    longint    t0;
+    dev      = 20'h3A1C5;
+    unmapped = 20'h6E2D4;
+    targets  = '{7'd8, 7'd80};
+    setup_block();
+    map_world('{dev}, 2, 4, 2, targets);
+    msi_push(dev, 16'd0);
+    settle("before the resets");
+    dte = 45'(dte_addr(unmapped) >> 3);
+    axi_tbl_lat_lo = 8;
+    axi_tbl_lat_hi = 8;
+
+    for (int k = 2; k < 18; k++) begin
+      note($sformatf("fault reset: core reset %0d cycles after the DTE read of an unmapped device", k));
+      if (axi_tbl_ar_cyc.exists(dte)) axi_tbl_ar_cyc.delete(dte);
+      msi_push(unmapped, 16'(k));
+      t0 = cyc;
+      while (!axi_tbl_ar_cyc.exists(dte) && cyc - t0 < 4000) @(posedge clk);
+      if (!axi_tbl_ar_cyc.exists(dte)) fail("fault reset: the DTE of the unmapped device was never read");
+      wait_cycles(k);
+      @(negedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      msi_pause = 1'b1;
+      msi_q.delete();
+      model.core_reset();
+      foreach (model.words[w]) model.resync_word({w, 3'b000}, mem_get({w, 3'b000}));
+      wait_cycles(8);
+      @(negedge clk);
+      #0.2;
+      rst_n = 1'b1;
+      reads = axi_tbl_reads;
+      msi_pause = 1'b0;
+
+      // nothing to walk and no command: the block stays idle
+      wait_cycles(300);
+      if (axi_tbl_reads != reads) begin
+        fail($sformatf("fault reset: %0d table reads after the core reset, with no request or command since",
+                       axi_tbl_reads - reads));
+      end
+      setup_block();
+      for (int c = 0; c < 2; c++) cmd_mapc(8'(c), targets[c]);
+      cmd_kick();
+      wait_cmds();
+      msi_push(dev, 16'(k % 4));
+      settle($sformatf("core reset %0d cycles after a faulting DTE read", k), 10000);
+    end
+    axi_tbl_lat_lo = 4;
+    axi_tbl_lat_hi = 10;
+  endtask
+
+  // ==========================================================================
+  // Run 14: an error arrives while software clears ERR_STATUS.VALID
+  // ==========================================================================
+  // The record holds one error and OVERFLOW is 0. VALID is cleared by one APB
+  // write while a second error, a parity error, arrives k cycles after the
+  // setup phase, two cycles later on each pass. If the error comes first it
+  // sets OVERFLOW and VALID is then cleared. If it comes with or after the
+  // clear it is recorded. No other result is allowed.
+  bit [31:0] race_rdata;
+  bit        race_err;
+  longint    race_start;
+
+  task automatic test_error_clear();
+    bit [19:0] first_dev;
+    bit [19:0] second_dev;
+    bit [31:0] st;
+    bit [31:0] dev;
+    bit [31:0] ev;
+    first_dev  = 20'h0E0E3;
+    second_dev = 20'h0D1D6;
+    setup_block();
+
+    for (int k = 0; k <= 60; k += 2) begin
+      msi_push(first_dev, 16'(k), 1'b1);
+      settle($sformatf("first error before the clear at offset %0d", k));
+
+      fork
+        reg_xfer(1'b1, R_ERR_STATUS, 32'h1, 4'hF, race_rdata, race_err, race_start);
+      join_none
+      while (!apb_psel) @(posedge clk);
+      wait_cycles(k);
+      msi_push(second_dev, 16'(k), 1'b1);
+      wait (!u_apb.busy);
+      if (race_err) fail("error clear: the write to ERR_STATUS completed with PSLVERR");
+      wait_msis_taken();
+      wait_cycles(30);
+      reg_read(R_ERR_STATUS, st);
+      reg_read(R_ERR_DEVICE, dev);
+      reg_read(R_ERR_EVENT, ev);
+      if (!(st[1:0] == 2'b10 ||
+            (st[1:0] == 2'b01 && st[7:4] == 4'(E_PARITY) && dev[19:0] == second_dev && ev[15:0] == 16'(k)))) begin
+        fail($sformatf("error clear: ERR_STATUS 0x%08h ERR_DEVICE 0x%05h with an error %0d cycles into the clear %s 0x%05h",
+                       st, dev[19:0], k, "of VALID, expected OVERFLOW alone or VALID with DeviceID", second_dev));
+      end else begin
+        note($sformatf("error clear: error %0d cycles into the write %s", k,
+                       st[0] ? "recorded, so it came with or after the clear" : "set OVERFLOW, so it came first"));
+      end
+
+      reg_write(R_ERR_STATUS, 32'h3);
+      model.err_clear(1'b1, 1'b1);
+      record_unchecked = 1'b1;
+      settle($sformatf("error during the clear at offset %0d", k));
+      record_unchecked = 1'b0;
+      reg_read(R_ERR_STATUS, st);
+      if (st[1:0] != 2'b00) fail($sformatf("error clear: ERR_STATUS 0x%08h after writing 1 to VALID and OVERFLOW", st));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run 15: INV and INVALL start as a walk of their entry ends
+  // ==========================================================================
+  // A held table read is let go a set number of cycles after the read of a
+  // command slot. This runs apart from the test, which is still in its
+  // CWRITER write when the command arrives.
+  bit        release_armed;
+  int        release_slot;
+  int        release_delay;
+  bit [44:0] release_key;
+
+  always @(posedge clk) begin
+    if (release_armed && axi_cmd_slot_cyc.exists(release_slot)) begin
+      if (cyc >= axi_cmd_slot_cyc[release_slot] + longint'(release_delay)) begin
+        axi_hold.delete(release_key);
+        release_armed = 1'b0;
+      end
+    end
+  end
+
+  // Software rewrites an ITE while the walk's read of it is held, then queues
+  // INV (first pass) or INVALL (second pass). The read is released k cycles
+  // after the command has been read, so the walk ends before, while and after
+  // the command starts. Requests taken after the command completed must carry
+  // the new INTID.
+  task automatic test_inv_fill();
+    bit [19:0] dev;
+    bit [47:0] ite;
+    bit [63:0] value;
+    bit [15:0] ev;
+    int        slot;
+    longint    t0;
+    dev = 20'h0A5C3;
+    setup_block();
+    map_world('{dev}, 5, 32, 2, '{7'd21, 7'd42});
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 16; k++) begin
+        ev  = 16'(pass * 16 + k);
+        ite = ite_addr(dev, ev);
+        axi_hold[ite >> 3] = 1'b1;
+        if (axi_tbl_ar_cyc.exists(ite >> 3)) axi_tbl_ar_cyc.delete(ite >> 3);
+        msi_push(dev, ev);
+        t0 = cyc;
+        while (!axi_tbl_ar_cyc.exists(ite >> 3) && cyc - t0 < 4000) @(posedge clk);
+        if (!axi_tbl_ar_cyc.exists(ite >> 3)) fail($sformatf("INV fill: the ITE of event %0d was never read", ev));
+        value = mem_get(ite);
+        value[31:16] = 16'h7000 + ev;
+        table_put(ite, value);
+
+        slot = model.cwriter_slot;
+        if (axi_cmd_slot_cyc.exists(slot)) axi_cmd_slot_cyc.delete(slot);
+        if (pass == 0) cmd_inv(dev, ev);
+        else cmd_invall();
+        release_slot  = slot;
+        release_delay = k;
+        release_key   = 45'(ite >> 3);
+        release_armed = 1'b1;
+        cmd_kick();
+        t0 = cyc;
+        while (release_armed && cyc - t0 < 4000) @(posedge clk);
+        if (release_armed) begin
+          fail("INV fill: the command was not read while the ITE read was held");
+          release_armed = 1'b0;
+          axi_hold.delete(ite >> 3);
+        end
+        wait_cmds();
+
+        msi_push(dev, ev);
+        msi_push(dev, ev);
+        settle($sformatf("%s with the ITE read released %0d cycles after the command read", pass == 0 ? "INV" : "INVALL", k));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run 16: two devices in one device-cache set, table reads counted
+  // ==========================================================================
+  function automatic bit [7:0] device_set(input bit [19:0] dev);
+    return dev[7:0] ^ dev[15:8] ^ {4'h0, dev[19:16]};
+  endfunction
+
+  // One request alone, then the reads of its DTE and ITE since it was sent
+  task automatic counted_request(input bit [19:0] dev, input bit [15:0] ev, input int dte_expected,
+                                 input int ite_expected, input string what);
+    bit [44:0] dte;
+    bit [44:0] ite;
+    int        dte_before;
+    int        ite_before;
+    dte = 45'(dte_addr(dev) >> 3);
+    ite = 45'(ite_addr(dev, ev) >> 3);
+    dte_before = table_reads(dte);
+    ite_before = table_reads(ite);
+    msi_push(dev, ev);
+    settle(what);
+    if (table_reads(dte) - dte_before != dte_expected || table_reads(ite) - ite_before != ite_expected) begin
+      fail($sformatf("%s: device 0x%05h event %0d made %0d DTE and %0d ITE reads, expected %0d and %0d", what, dev, ev,
+                     table_reads(dte) - dte_before, table_reads(ite) - ite_before, dte_expected, ite_expected));
+    end
+  endtask
+
+  task automatic test_device_pair();
+    bit [19:0] devs[$];
+    devs = '{20'h12345, 20'h53C5E};
+    if (device_set(devs[0]) != device_set(devs[1])) fail("device pair: the two DeviceIDs are in different sets");
+    setup_block();
+    map_world(devs, 2, 4, 2, '{7'd19, 7'd91});
+    note($sformatf("device pair: DeviceIDs 0x%05h and 0x%05h in device-cache set 0x%02h",
+                   devs[0], devs[1], device_set(devs[0])));
+    invalidate_all();
+
+    // first requests are walked, and fill both ways of the set
+    counted_request(devs[0], 16'd0, 1, 1, "first request of the first device");
+    counted_request(devs[1], 16'd0, 1, 1, "first request of the second device");
+
+    // both devices stay cached
+    counted_request(devs[0], 16'd0, 0, 0, "repeat of the first device");
+    counted_request(devs[1], 16'd0, 0, 0, "repeat of the second device");
+    counted_request(devs[0], 16'd8, 0, 0, "event at the ITT size, first device");
+    counted_request(devs[1], 16'd8, 0, 0, "event at the ITT size, second device");
+    clear_errors();
+
+    // a new event is walked, and an invalid ITE on every request
+    counted_request(devs[0], 16'd1, 1, 1, "new event of the first device");
+    counted_request(devs[1], 16'd1, 1, 1, "new event of the second device");
+    counted_request(devs[1], 16'd5, 1, 1, "unmapped event of the second device");
+    counted_request(devs[1], 16'd5, 1, 1, "unmapped event of the second device again");
+    clear_errors();
+
+    // everything filled so far is still cached
+    for (int e = 0; e < 2; e++) begin
+      counted_request(devs[0], 16'(e), 0, 0, "last repeat of the first device");
+      counted_request(devs[1], 16'(e), 0, 0, "last repeat of the second device");
+    end
+    counted_request(devs[1], 16'd9, 0, 0, "event above the ITT size, second device");
+    clear_errors();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   task automatic finish_run();
@@ -2252,6 +2522,10 @@ module its_tb;
       "apb_reset": test_apb_reset();
       "registers": test_registers();
       "capacity": test_capacity();
+      "fault_reset": test_fault_reset();
+      "error_clear": test_error_clear();
+      "inv_fill": test_inv_fill();
+      "device_pair": test_device_pair();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -6,9 +6,11 @@
 # to a copy of rtl/UNIT.sv, the bench is built on that copy, and RUN must then
 # fail or hang. They run in CI beside sign-off's own mutant check, and keep
 # faults that its draw does not hold, some of them caught only by the RTL
-# assertions that its mutant runs leave out. An entry that ends in :ones is
-# run a second time with every flop and memory word starting at one, as in
-# sign-off's mutant runs, and must fail from both starts.
+# assertions that its mutant runs leave out. An entry with the option ones
+# is run a second time with every flop and memory word starting at one, as
+# in sign-off's mutant runs, and must fail from both starts. An entry with
+# the option noassert runs with the RTL assertions off, as sign-off's runs
+# do, so that only the bench's own checks at the ports can catch it.
 OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                move_without_pending:its_cmd_exec:sync_move \
                admission_unchecked:its_xlate:misses \
@@ -17,9 +19,12 @@ OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                table_read_id:its_axi_mgr:misses \
                search_intid_always:its_tracker:sync_move \
                entry37_intid_always:its_tracker:sync_move:ones \
-               dc_way1_unwritten:its:capacity \
+               dc_way1_unwritten:its:device_pair:ones:noassert \
                fetch_index_bit14:its_cmd_fetch:registers \
-               head_flag_kept:its_xlate:misses
+               head_flag_kept:its_xlate:misses \
+               walk_end_always:its_table_walk:fault_reset:ones:noassert \
+               request_dropped_early:its_apb_if:error_clear:ones:noassert \
+               fill_under_quiesce:its_xlate:inv_fill:ones:noassert
 
 MUTANT_DIR     := $(BUILD)/mutants
 MUTANT_THREADS ?= 4
@@ -28,7 +33,8 @@ MUTANT_TIMEOUT ?= 120
 mutant_name = $(word 1,$(subst :, ,$(1)))
 mutant_unit = $(word 2,$(subst :, ,$(1)))
 mutant_run  = $(word 3,$(subst :, ,$(1)))
-mutant_ones = $(word 4,$(subst :, ,$(1)))
+mutant_ones = $(filter ones,$(wordlist 4,5,$(subst :, ,$(1))))
+mutant_assertions = $(if $(filter noassert,$(wordlist 4,5,$(subst :, ,$(1)))),+verilator+noassert)
 
 .PHONY: own-mutants
 
@@ -49,7 +55,8 @@ $(MUTANT_DIR)/$(call mutant_name,$(1)).caught: tests/mutants/$(call mutant_name,
 	    log=$(MUTANT_DIR)/$(call mutant_name,$(1))/run.$$$$start.log; \
 	    reset_value=; \
 	    if [ $$$$start = ones ]; then reset_value=+verilator+rand+reset+1; fi; \
-	    timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/$(call mutant_name,$(1))/obj/bench $$$$reset_value +test=$(call mutant_run,$(1)) \
+	    timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/$(call mutant_name,$(1))/obj/bench $$$$reset_value \
+	        $(call mutant_assertions,$(1)) +test=$(call mutant_run,$(1)) \
 	        +period_ns=1.111 > $$$$log 2>&1; \
 	    last=$$$$(grep -v -E '^(- |FIGURE )' $$$$log | grep -v '^\s*$$$$' | tail -1); \
 	    if [ "$$$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Error' $$$$log; then \
