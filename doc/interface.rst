@@ -189,12 +189,14 @@ device cache        d[7:0] ^ d[15:8] ^ {4'b0, d[19:16]}
 translation cache   e[7:0] ^ e[15:8] ^ {d[3:0], d[7:4]} ^ d[15:8] ^ {4'b0, d[19:16]}
 =================== =================================================================
 
-A request whose DTE and ITE are both cached makes no memory access. A request
-that misses in either cache is walked: the block reads its DTE, then, if the
-DTE is valid and the EventID in range, its ITE, one table read each. When the
-ITE is valid too, the walk fills both caches. A fill takes an empty way of
-the set if there is one, and otherwise replaces one entry of that set (which
-one is free).
+A request whose translation is cached makes no memory access, whether or
+not its DTE is still cached. A request whose DTE is cached and whose EventID
+is at or above that DTE's ITT size is dropped with EVENT_RANGE, also without
+a memory access. Every other request is walked: the block reads its DTE,
+then, if the DTE is valid and the EventID in range, its ITE, one table read
+each. When the ITE is valid too, the walk fills both caches. A fill takes an
+empty way of the set if there is one, and otherwise replaces one entry of
+that set (which one is free).
 
 An entry stays cached until a fill replaces it, a core reset, or a command
 removes it. The commands remove entries as follows:
@@ -210,8 +212,10 @@ INVALL                      every cached DTE and ITE
 =========================== ============================================================
 
 Two devices whose DeviceIDs share a device-cache set therefore both stay
-cached, and their later requests read no DTE again, as long as no third device
-of that set is filled and no command above removes them.
+cached as long as no third device of that set is filled and no command above
+removes them. Until then a request of either device for a cached translation,
+or for an EventID beyond its ITT size, reads no memory, and a request for an
+uncached translation reads the DTE and ITE once.
 
 5 Redistributor port
 ====================
