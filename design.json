@@ -71,11 +71,7 @@
       "+test=registers",
       "+test=capacity",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=fault_reset",
-      "+test=error_clear",
-      "+test=inv_fill",
-      "+test=device_pair"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

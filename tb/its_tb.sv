@@ -376,7 +376,15 @@ module its_tb;
     model.tracker_entries = int'(t[7:0]);
   endtask
 
+  // A run of two parts keeps the first part's set-up for the second: the
+  // tables and the ring are programmed once, while ENABLED is 0.
+  bit keep_setup;
+
   task automatic setup_block(input bit [47:0] dtb = DT_BASE, input bit [47:0] cb = CMD_BASE, input int size = 0);
+    if (keep_setup) begin
+      keep_setup = 1'b0;
+      return;
+    end
     read_typer();
     program_tables(dtb);
     program_ring(cb, size);
@@ -2214,7 +2222,7 @@ module its_tb;
   endfunction
 
   // ==========================================================================
-  // Run 13: core reset in the cycle in which a walk ends in a fault
+  // Run 7, second part: core reset as a walk ends in a fault
   // ==========================================================================
   // The DTE read of an unmapped device is answered after a fixed 8 cycles,
   // and the core reset is asserted one cycle later on each pass, from before
@@ -2235,12 +2243,12 @@ module its_tb;
     map_world('{dev}, 2, 4, 2, targets);
     msi_push(dev, 16'd0);
     settle("before the resets");
-    dte = 45'(dte_addr(unmapped) >> 3);
     axi_tbl_lat_lo = 8;
     axi_tbl_lat_hi = 8;
 
     for (int k = 2; k < 18; k++) begin
       note($sformatf("fault reset: core reset %0d cycles after the DTE read of an unmapped device", k));
+      dte = 45'(dte_addr(unmapped) >> 3);
       if (axi_tbl_ar_cyc.exists(dte)) axi_tbl_ar_cyc.delete(dte);
       msi_push(unmapped, 16'(k));
       t0 = cyc;
@@ -2279,7 +2287,7 @@ module its_tb;
   endtask
 
   // ==========================================================================
-  // Run 14: an error arrives while software clears ERR_STATUS.VALID
+  // Run 5, second part: an error while software clears VALID
   // ==========================================================================
   // The record holds one error and OVERFLOW is 0. VALID is cleared by one APB
   // write while a second error, a parity error, arrives k cycles after the
@@ -2337,7 +2345,7 @@ module its_tb;
   endtask
 
   // ==========================================================================
-  // Run 15: INV and INVALL start as a walk of their entry ends
+  // Run 3, second part: INV and INVALL as a walk of their entry ends
   // ==========================================================================
   // A held table read is let go a set number of cycles after the read of a
   // command slot. This runs apart from the test, which is still in its
@@ -2412,7 +2420,7 @@ module its_tb;
   endtask
 
   // ==========================================================================
-  // Run 16: two devices in one device-cache set, table reads counted
+  // Run 2, second part: two devices in one device-cache set
   // ==========================================================================
   function automatic bit [7:0] device_set(input bit [19:0] dev);
     return dev[7:0] ^ dev[15:8] ^ {4'h0, dev[19:16]};
@@ -2477,6 +2485,15 @@ module its_tb;
   // ==========================================================================
   // Run selection
   // ==========================================================================
+  // Starts the second part of a run on the settled first part, with the
+  // error record cleared.
+  task automatic next_part(input string name);
+    note($sformatf("second part of the run: %s", name));
+    reg_write(R_ERR_STATUS, 32'h3);
+    model.err_clear(1'b1, 1'b1);
+    keep_setup = 1'b1;
+  endtask
+
   task automatic finish_run();
     wait_cycles(20);
     note($sformatf("end: %0d MSI requests taken, %0d delivered, %0d dropped, %0d messages, %0d acknowledgments",
@@ -2512,20 +2529,32 @@ module its_tb;
 
     case (test)
       "workload": test_workload();
-      "misses":   test_misses();
-      "commands": test_commands();
+      "misses": begin
+        test_misses();
+        next_part("device_pair");
+        test_device_pair();
+      end
+      "commands": begin
+        test_commands();
+        next_part("inv_fill");
+        test_inv_fill();
+      end
       "sync_move": test_sync_move();
-      "errors":   test_errors();
+      "errors": begin
+        test_errors();
+        next_part("error_clear");
+        test_error_clear();
+      end
       "backpressure": test_backpressure();
       "random":   test_random();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        next_part("fault_reset");
+        test_fault_reset();
+      end
       "apb_reset": test_apb_reset();
       "registers": test_registers();
       "capacity": test_capacity();
-      "fault_reset": test_fault_reset();
-      "error_clear": test_error_clear();
-      "inv_fill": test_inv_fill();
-      "device_pair": test_device_pair();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -19,12 +19,12 @@ OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                table_read_id:its_axi_mgr:misses \
                search_intid_always:its_tracker:sync_move \
                entry37_intid_always:its_tracker:sync_move:ones \
-               dc_way1_unwritten:its:device_pair:ones:noassert \
+               dc_way1_unwritten:its:misses:ones:noassert \
                fetch_index_bit14:its_cmd_fetch:registers \
                head_flag_kept:its_xlate:misses \
-               walk_end_always:its_table_walk:fault_reset:ones:noassert \
-               request_dropped_early:its_apb_if:error_clear:ones:noassert \
-               fill_under_quiesce:its_xlate:inv_fill:ones:noassert
+               walk_end_always:its_table_walk:core_reset:ones:noassert \
+               request_dropped_early:its_apb_if:errors:ones:noassert \
+               fill_under_quiesce:its_xlate:commands:ones:noassert
 
 MUTANT_DIR     := $(BUILD)/mutants
 MUTANT_THREADS ?= 4
