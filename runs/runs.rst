@@ -7,8 +7,8 @@ OCV, aging, the macro derate and uncertainty in; before the clock tree they
 are taken with ideal clocks. Cells are placed standard cells without taps and
 row ends. A record of each run is in the file named in the first column.
 
-The figures of the last recorded whole sign-off run (whole3) are in
-runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
+The figures of the last recorded whole sign-off run (whole4, release 1.0)
+are in runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
 given ``SIGNOFF_RECORD=--record``.
 
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
@@ -24,4 +24,7 @@ r06_grid (ir.rst)                GDS          +168.3    0        +13.6     0    
 whole2 (whole2.rst)              stopped      n/a       n/a      n/a       0         0      19,782    39,098  171c92f
 whole3 (whole3.rst)              sign-off     +174.6    0        +13.4     0         0      19,782    39,098  f60965e
 ci157 (whole3.rst)               CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     157a259
+views1 (views1.rst)              views        n/a       n/a      n/a       n/a       n/a    19,782    39,098  d2b3099
+whole4 (whole4.rst)              sign-off     +174.6    0        +13.4     0         0      19,782    39,098  445fce1
+rel1 (whole4.rst)                release      +174.6    0        +13.4     0         0      19,782    39,098  445fce1
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
