@@ -506,3 +506,19 @@ Commit Change                  Reason
 ====== ======================= ===============================================
 none
 ====== ======================= ===============================================
+
+14 Releases
+===========
+
+A release is a commit whose clean rebuild passed the whole sign-off, the
+release bars of the sign-off command and every own check, with nothing
+pending. The table below gives each release and the runs that signed it
+off. Later commits that change only documents and run records leave the
+released design as it is.
+
+======= ======== ============================================================
+Release Commit   Sign-off runs
+======= ======== ============================================================
+1.0     445fce1  whole4 (``make signoff``) and rel1 (release bars) on the
+                 same rebuild
+======= ======== ============================================================
