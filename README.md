@@ -66,7 +66,7 @@ Open, none of which stands in the pending list:
   mutant check compiles the mutated design for about 35 minutes.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
-  command's start is not visible at the ports to the cycle. Two new tests
+  command's start is not visible at the ports to the cycle. Two tests
   (a core reset as a walk faults, a fill under INV's quiesce) each rest on a
   one-cycle window found by a sweep, and stop reaching it if pipeline depths
   change.
@@ -89,6 +89,8 @@ floorplan check. It needs about 45 minutes and 27 GB.
 | `make handoff` | synthesis, layout to GDS and every hand-off view, into `build/its/handoff/` | 10 minutes |
 | `make handoff-check` | reads every view back against the routed layout | 1 minute after `handoff` |
 | `make signoff` | clones the committed design, rebuilds it, runs the sign-off command and the own checks | about 55 minutes, 27 GB |
+| `make unit-sizes` | synthesized cells of each unit, for the size plan | 1 minute |
+| `make hold-buffers` | the routed design's hold buffers by the pins they reach | 1 minute after `handoff` |
 | `make model` | the Murphi protocol models, outside CI; needs Debian's `rumur` package | 5 minutes |
 
 Everything is built under `build/`.
