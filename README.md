@@ -62,8 +62,9 @@ Open, none of which stands in the pending list:
   clock tree, 70% of them on scan shift paths (`runs/whole4.rst`). Stitching
   the chains again after the tree, by leaf buffer, would remove most of them;
   the layout was not changed for it.
-- CI takes about 45 minutes, over the 20-minute aim, because sign-off's
-  mutant check compiles the mutated design for about 35 minutes.
+- CI takes about 40 minutes (40 in a run of `.ci/run` from a clean clone
+  of 62797ce), over the 20-minute aim, because sign-off's mutant check
+  compiles the mutated design for about 35 minutes.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
   command's start is not visible at the ports to the cycle. Two tests
@@ -81,7 +82,7 @@ Test command: `make ci`
 `make ci` runs sign-off's checks of the RTL and testbench with coverage and
 mutants, the project's own mutants, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks and the
-floorplan check. It needs about 45 minutes and 27 GB.
+floorplan check. It needs about 40 minutes and 27 GB.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
