@@ -567,6 +567,29 @@ hold-buffers: $(call stage_db,final)
 	STAGE_INPUT=$(call stage_db,final) HOLD_REPORT=$(HOLD_REPORT) $(PNR_CMD) $(FLOW_DIR)/hold_buffers.tcl
 	cat $(HOLD_REPORT)
 
+# ---- causes of the hold and repair buffers -----------------------------------------
+# Listings of the scan links and of every endpoint's slack, estimated at the
+# clock tree and global route stages and extracted on the routed design, and
+# the placement repair buffers by the nets they drive; hold_causes.py sums
+# the listings up.
+CAUSES_DIR := $(PNR_DIR)/causes
+CAUSES_SLACK = SLACK_PARASITICS=$(2) SLACK_REPORT=$(CAUSES_DIR)/slack_$(1).txt STAGE_INPUT=$(call stage_db,$(1)) \
+               $(PNR_CMD) $(FLOW_DIR)/endpoint_slack.tcl > $(CAUSES_DIR)/slack_$(1).log 2>&1
+
+.PHONY: hold-causes
+hold-causes: $(call stage_db,final)
+	mkdir -p $(CAUSES_DIR)
+	SCAN_LINKS_REPORT=$(CAUSES_DIR)/scan_links.txt STAGE_INPUT=$(call stage_db,final) \
+	    $(PNR_CMD) $(FLOW_DIR)/scan_links.tcl > $(CAUSES_DIR)/scan_links.log 2>&1
+	$(call CAUSES_SLACK,cts,placement)
+	$(call CAUSES_SLACK,grt,global_routing)
+	$(call CAUSES_SLACK,route,extracted)
+	REPAIR_BUFFERS_REPORT=$(CAUSES_DIR)/repair_buffers.txt STAGE_INPUT=$(call stage_db,repair) \
+	    $(PNR_CMD) $(FLOW_DIR)/repair_buffers.tcl > $(CAUSES_DIR)/repair_buffers.log 2>&1
+	python3 $(FLOW_DIR)/hold_causes.py $(CAUSES_DIR)/scan_links.txt $(CAUSES_DIR)/slack_cts.txt \
+	    $(CAUSES_DIR)/slack_grt.txt $(CAUSES_DIR)/slack_route.txt > $(CAUSES_DIR)/hold_causes.txt
+	cat $(CAUSES_DIR)/hold_causes.txt $(CAUSES_DIR)/repair_buffers.txt
+
 # ---- picture of the routed design ----------------------------------------------------------
 ROUTED_PICTURE ?= doc/figures/its_routed.png
 

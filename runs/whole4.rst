@@ -142,7 +142,8 @@ chains again after the tree, so that each link joins flops of one leaf
 buffer, would remove most of them; the kit's delay cells, which the flow's
 cell list bars, would replace two or three buffers with one. The macro
 inputs need the fakeram views' hold of about 50 ps at every corner, which
-only a later macro clock would remove. The data inputs are short flop to
+an earlier macro clock would reduce; an earlier version of this record said
+a later one, which makes the check harder (run causes1, section 4). The data inputs are short flop to
 flop paths and input ports, such as redist_msg_ready with its two buffers
 ahead of the input buffer. No layout change was made for this record.
 
