@@ -18,7 +18,8 @@ proc clock_output {inst} {
 }
 
 # Walks the tree from a clock port. A leaf net reaches a sink directly; a
-# trunk net, above the leaf buffers, reaches only other cells of the tree.
+# trunk net, above the leaf buffers, reaches other cells of the tree. A net
+# that does both counts as both, so that the trunk rules reach it too.
 # Returns {trunk {nets} leaf {nets} sinks count}.
 proc clock_tree_nets {port} {
     set block [ord::get_db_block]
@@ -49,7 +50,8 @@ proc clock_tree_nets {port} {
         }
         if {$reaches_sink} {
             lappend leaf $net
-        } else {
+        }
+        if {!$reaches_sink || [llength $next]} {
             lappend trunk $net
         }
         lappend nets {*}$next

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 read_scene_constraints
 
 # ---- layers and wire values --------------------------------------------------
@@ -30,6 +31,67 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW] -apply_ndr none
 report_cts -out_file [setting PNR_DIR]/reports/cts_tree.txt
 
+# ---- timing with the trees -----------------------------------------------------
+# The constraints are read again, so that the port budgets count from the
+# mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_scene_constraints
+estimate_parasitics -placement
+
+# ---- earlier clock of the listed macros ------------------------------------------
+# The registers that write these macros sit close by, and the macros' inputs
+# need 50 ps of hold, while their setup has hundreds of ps to spare. The tree
+# builder delays each macro to the registers' latency through a branch of
+# buffers that serve the macro alone. For a listed macro the buffers of that
+# branch above its leaf buffer are taken out, top first, until its clock
+# comes the given advance earlier at the slow corner; the other sinks keep
+# their clock.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    return [llength [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]]
+}
+
+set early_macros [expr {[info exists ::env(MACRO_EARLY_CLOCK)] ? $::env(MACRO_EARLY_CLOCK) : {}}]
+foreach name $early_macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "MACRO_EARLY_CLOCK names $name, which the design does not have"
+    }
+    set pin     [$inst findITerm clk]
+    set before  [get_property [get_pins $name/clk] arrival_max_rise]
+    set target  [expr {$before - [setting MACRO_CLOCK_ADVANCE]}]
+    set removed {}
+    while {[get_property [get_pins $name/clk] arrival_max_rise] > $target + 10} {
+        set leaf  [net_driver_inst [$pin getNet]]
+        set input [$leaf findITerm A]
+        if {$input eq "NULL" || [loads_of [$pin getNet]] != 1} break
+        set above [net_driver_inst [$input getNet]]
+        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]] ||
+            [loads_of [$input getNet]] != 1} break
+        set upper [[$above findITerm A] getNet]
+        set middle [$input getNet]
+        $input disconnect
+        $input connect $upper
+        lappend removed [$above getName]
+        odb::dbInst_destroy $above
+        odb::dbNet_destroy $middle
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s/clk %.1f ps before, %.1f ps after taking out %s" $name $before \
+        [get_property [get_pins $name/clk] arrival_max_rise] [expr {[llength $removed] ? $removed : "nothing"}]]
+}
+
 set leaf_nets [dict get [clock_tree_nets clk] leaf]
 foreach inst [all_macros] {
     set net [[$inst findITerm clk] getNet]
@@ -39,16 +101,17 @@ foreach inst [all_macros] {
 }
 flow_fail "macro clock pins"
 
-# ---- timing with the trees -----------------------------------------------------
-# The constraints are read again, so that the port budgets count from the
-# mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_scene_constraints
+# ---- scan chains by leaf buffer --------------------------------------------------
+# The chains are ordered again now that each flip-flop's leaf buffer and
+# clock arrival are known, before hold repair sees the links.
+order_scan_chains [setting PNR_DIR]/reports/scan_chains_ordered.txt
+check_chains [setting SCAN_CHAINS_CLK] [setting SCAN_CHAINS_PCLK]
+flow_fail "scan order"
 estimate_parasitics -placement
 
 repair_electrical
 repair_timing -setup -setup_margin [setting CTS_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_timing -hold -hold_margin [setting CTS_HOLD_MARGIN]
 
 # ---- legal placement ---------------------------------------------------------
 detailed_placement

@@ -87,11 +87,14 @@ export SCAN_CHAINS_CLK  := 15
 export SCAN_CHAINS_PCLK := 1
 
 # ---- placement -----------------------------------------------------------------
-export PLACE_DENSITY  := 0.62
-export SIGNAL_LAYERS  := M2-M7
-export CLOCK_LAYERS   := M4-M7
-export PNR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-export SETUP_MARGIN   := 0
+# The placer's own repair passes are trials only; the repair stage buffers
+# what the placed wires need.
+export PLACE_DENSITY     := 0.62
+export PLACE_KEEP_REPAIR := 0
+export SIGNAL_LAYERS     := M2-M7
+export CLOCK_LAYERS      := M4-M7
+export PNR_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export SETUP_MARGIN      := 0
 
 # ---- stages --------------------------------------------------------------------
 PNR_DIR   := $(ITS_BUILD)/pnr
@@ -158,7 +161,7 @@ $(eval $(call stage_rule,pins,$(call stage_db,floorplan),$(PIN_ORDER),PIN_ORDER 
 $(eval $(call stage_rule,taps,$(call stage_db,pins),,TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y))
 $(eval $(call stage_rule,pdn,$(call stage_db,taps),,$(PDN_SETTINGS)))
 $(eval $(call stage_rule,scan_swap,$(call stage_db,pdn),,))
-$(eval $(call stage_rule,global_place,$(call stage_db,scan_swap),,PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS))
+$(eval $(call stage_rule,global_place,$(call stage_db,scan_swap),,PLACE_DENSITY PLACE_KEEP_REPAIR SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stage_rule,scan_stitch,$(call stage_db,global_place),,SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
 $(eval $(call stage_rule,repair,$(call stage_db,scan_stitch),,SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
 
@@ -217,12 +220,16 @@ LATE_TCL  := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_t
 export FAST_LIBS
 
 # ---- clock tree ----------------------------------------------------------------
-export CLOCK_TRUNK_LAYERS := M5-M7
-export CTS_MAX_SKEW       := 60
-export CTS_SETUP_MARGIN   := 20
-export HOLD_MARGIN        := 15
+# Margins by stage are derived in the plan, section 7.4, and the earlier
+# clock of the two write-heavy macros in section 7.3.
+export CLOCK_TRUNK_LAYERS  := M5-M7
+export CTS_MAX_SKEW        := 60
+export CTS_SETUP_MARGIN    := 20
+export CTS_HOLD_MARGIN     := 8
+export MACRO_EARLY_CLOCK   := u_cmd_buf.u_mem u_replay_buf.u_mem
+export MACRO_CLOCK_ADVANCE := 30
 
-$(eval $(call stage_rule,cts,$(call stage_db,repair),$(LATE_TCL) $(NET_LAYERS_HOOK),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CTS_MAX_SKEW CTS_SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage_rule,cts,$(call stage_db,repair),$(LATE_TCL) $(FLOW_DIR)/scan_order.tcl $(NET_LAYERS_HOOK),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN MACRO_EARLY_CLOCK MACRO_CLOCK_ADVANCE SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
 
 .PHONY: cts
 cts: $(call stage_db,cts)
@@ -230,8 +237,9 @@ cts: $(call stage_db,cts)
 # ---- global route --------------------------------------------------------------
 export ROUTE_ADJUSTMENT   := 0.25
 export ROUTE_SETUP_MARGIN := 10
+export ROUTE_HOLD_MARGIN  := 5
 
-$(eval $(call stage_rule,grt,$(call stage_db,cts),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage_rule,grt,$(call stage_db,cts),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN))
 
 .PHONY: grt
 grt: $(call stage_db,grt)
@@ -246,7 +254,7 @@ route: $(call stage_db,route)
 
 # ---- ECO on the routed design ----------------------------------------------------
 export ECO_SETUP_MARGIN := 5
-export ECO_HOLD_MARGIN  := 5
+export ECO_HOLD_MARGIN  := 2
 
 $(eval $(call stage_rule,eco,$(call stage_db,route),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS ROUTE_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 

@@ -49,7 +49,7 @@ report_scene_slack grt_routed $reports/grt_routed_slack.txt
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
 detailed_placement
 check_placement -verbose
 route_or_stop $reports/grt_congestion_repaired.txt -end_incremental

@@ -1,11 +1,35 @@
 # ============================================================================
-# scan_stitch.tcl : scan chains by location
+# scan_stitch.tcl : scan chains by clock gate and location
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-# ---- scan flip-flops by clock ------------------------------------------------
+# ---- scan flip-flops by clock and clock gate ----------------------------------
+# The gate is the clock gate that drives the flip-flop's clock pin, or none.
+# Flip-flops of one gate share a branch of the tree to come, so their
+# clocks arrive close together.
+proc clock_gate_of {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} break
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} break
+    }
+    return none
+}
+
 set domains {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -14,36 +38,55 @@ foreach inst [$block getInsts] {
         error "[$inst getName] is clocked from '$clock', which has no chain"
     }
     lassign [$inst getLocation] x y
-    dict lappend domains $clock [list $inst $x $y]
+    dict lappend domains $clock [list $inst $x $y [clock_gate_of $inst]]
 }
 
-# ---- chains by location ------------------------------------------------------
-# A domain is cut into bands of equal count from south to north. A chain
-# runs east along the south half of its band and back west along the north
-# half, so that it starts and ends near the scan ports on the west edge.
+# ---- chains by clock gate and location ------------------------------------------
+# The gates' groups are taken from south to north by their centres, each
+# group's flip-flops from south to north, and the list is cut into chains
+# of equal length, so that a chain holds whole groups where it can. Within
+# a chain the order is by location for now; it is set again by leaf buffer
+# once the clock tree is built.
 proc sorted_by {index flops {order -increasing}} {
     return [lsort -integer -index $index $order $flops]
 }
 
-proc band_chains {flops count} {
-    set flops  [sorted_by 2 $flops]
-    set total  [llength $flops]
+proc gate_chains {flops count} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set centres {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex $flop 2]
+        }
+        lappend centres [list $gate [expr {$sum / [llength $members]}]]
+    }
+    set ordered {}
+    foreach centre [lsort -integer -index 1 $centres] {
+        lappend ordered {*}[sorted_by 2 [dict get $groups [lindex $centre 0]]]
+    }
+    set total  [llength $ordered]
     set chains {}
-    for {set band 0} {$band < $count} {incr band} {
-        set first [expr {$band * $total / $count}]
-        set last  [expr {($band + 1) * $total / $count - 1}]
-        set part  [lrange $flops $first $last]
-        set half  [expr {[llength $part] / 2}]
-        set out   [sorted_by 1 [lrange $part 0 [expr {$half - 1}]]]
-        set back  [sorted_by 1 [lrange $part $half end] -decreasing]
-        lappend chains [lmap flop [concat $out $back] {lindex $flop 0}]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * $total / $count}]
+        set last  [expr {($index + 1) * $total / $count - 1}]
+        set part  [lrange $ordered $first $last]
+        set chain {}
+        foreach gate [lsort -unique [lmap flop $part {lindex $flop 3}]] {
+            set members [lsearch -all -inline -exact -index 3 $part $gate]
+            lappend chain {*}[lmap flop [sorted_by 1 $members] {lindex $flop 0}]
+        }
+        lappend chains $chain
     }
     return $chains
 }
 
 set chains [concat \
-    [band_chains [dict get $domains clk]  [setting SCAN_CHAINS_CLK]] \
-    [band_chains [dict get $domains pclk] [setting SCAN_CHAINS_PCLK]]]
+    [gate_chains [dict get $domains clk]  [setting SCAN_CHAINS_CLK]] \
+    [gate_chains [dict get $domains pclk] [setting SCAN_CHAINS_PCLK]]]
 
 # ---- synchronizers -----------------------------------------------------------
 # The stages of a synchronizer follow each other in one chain, so that no
