@@ -28,6 +28,8 @@ its_func.sdc              functional constraints as the timer held them
 its_shift.sdc             scan shift constraints as the timer held them
 its.pins                  pin order on each edge
 its_clock_trunk.txt       clock trunk wire by layer
+its_scan_chains.txt       scan chains flop by flop in shift order, with the
+                          polarity of each flop (section 7)
 ========================= =====================================================
 
 Each timing view is written in a session that loads only its own corner, so
@@ -143,12 +145,47 @@ resets of its message.
 
 Scan uses 16 chains of the kit's scan flops, shifted at 100 MHz with
 scan_en and scan_mode both at 1 (``its_shift.sdc``). Chains 0 to 14 are on
-clk (466 or 467 flops each) and chain 15 on pclk (93 flops). Chain i runs
-from scan_in[i] to scan_out[i]. The scan flops have an inverting output only,
-so a chain inverts a bit at every flop, and a bit shifted through a chain of
-odd length arrives inverted. The chain lengths and their first and last
-flops are in the flow's chain report (``build/its/pnr/reports/scan_chains.txt``).
-In functional mode scan_en and scan_mode must be held at 0.
+clk and chain 15 on pclk. Chain i runs from scan_in[i] to scan_out[i]. In
+functional mode scan_en and scan_mode must be held at 0.
+
+The scan flops have an inverting output (QN) only, and QN of one flop drives
+the scan input of the next, so every stage inverts. A buffer or inverter
+that the layout adds on a chain is counted as well. The order of the flops
+changes whenever the chains are stitched again, so test patterns must be
+made from the ``its_scan_chains.txt`` handed over with the same netlist.
+
+``its_scan_chains.txt`` is written from the routed database and lists
+every chain flop by flop in shift order, with the length of each chain.
+Each line holds a keyword and its values, separated by spaces. Lines that
+begin with ``#`` are comments, and blank lines separate the chains. The
+records are listed below in the order in which they appear.
+
+============= ======================= ==========================================
+Keyword       Values                  Meaning
+============= ======================= ==========================================
+design        module name             top module of the block (its)
+chains        count                   number of chains in the file
+chain         index                   start of a chain, from 0 in order
+clock         clk or pclk             clock of every flop on the chain
+scan_in       port                    scan input of the chain
+scan_out      port                    scan output of the chain
+out_polarity  0 or 1                  polarity of scan_out against the stored
+                                      bit of the last flop
+flops         count                   number of flop lines that follow
+flop          position, polarity,     one flop, from position 1 at scan_in to
+              instance                the last position at scan_out
+============= ======================= ==========================================
+
+A polarity is the number of inversions between two points, modulo 2, so 0
+means the same value and 1 the complement. The polarity of a flop compares
+its stored bit with the bit at scan_in. It counts the inverters on the way
+and the QN output of every flop before it. After n shift cycles of a chain
+of n flops, the flop at position k holds the bit that entered at scan_in in
+cycle n - k + 1, inverted if its polarity is 1. The last flop's stored bit
+reaches scan_out inverted if out_polarity is 1.
+
+Instances are named as in the routed netlist, but without the backslash and
+the closing space that escape the names there.
 
 8 Read-back of the views
 ========================
@@ -163,6 +200,10 @@ except the late clock-to-output arcs at SS, which the view gives up to 1.4
 ps later, because a top derates the whole arc as cells (1.09) where the
 block derates its wires as nets (1.05). Both written constraint files read
 alone on the routed netlist with no message and no unconstrained endpoint.
+The scan chains are traced again in the routed netlist, from each scan
+output back to its scan input, and must match the chain description in
+number, clock, ports and length, with the same flops in the same order and
+the same polarities.
 
 9 Estimates and what was not checked
 ====================================

@@ -359,8 +359,16 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST) | $(HANDOFF_DIR)
 $(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER) | $(HANDOFF_DIR)
 	cp $< $@
 
+# ---- scan chains -------------------------------------------------------------------
+# Traced in the routed database, flip-flop by flip-flop in shift order.
+SCAN_VIEW := $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+
+$(SCAN_VIEW): $(call stage_db,final) $(FLOW_DIR)/scan_view.tcl $(COMMON_TCL) | $(HANDOFF_DIR)
+	STAGE_INPUT=$(call stage_db,final) SCAN_VIEW=$@ \
+	    $(PNR_CMD) -log $(PNR_DIR)/scan_view.log $(FLOW_DIR)/scan_view.tcl
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef .pins _clock_trunk.txt) \
-                 $(HANDOFF_SDCS)
+                 $(HANDOFF_SDCS) $(SCAN_VIEW)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -434,8 +442,15 @@ $(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v 
 	READ_BACK_SDC=$< READ_BACK_SECTION=$@ $(READ_BACK_SDC_CMD) > $(READ_BACK_DIR)/sdc_$*.log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/sdc_$*.log; exit 1; }
 
+# ---- scan chains traced again in the routed netlist ------------------------------------------
+READ_BACK_SCAN_CMD = STAGE_INPUT=$(HANDOFF_DIR)/$(TOP).v $(PNR_CMD) $(FLOW_DIR)/read_back_scan.tcl
+
+$(READ_BACK_DIR)/scan.txt: $(SCAN_VIEW) $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read_back_scan.tcl | $(READ_BACK_DIR)
+	READ_BACK_SCAN=$< READ_BACK_SECTION=$@ $(READ_BACK_SCAN_CMD) > $(READ_BACK_DIR)/scan.log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/scan.log; exit 1; }
+
 # ---- report -------------------------------------------------------------------------------------
-READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt sdc_func.txt sdc_shift.txt)
+READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt sdc_func.txt sdc_shift.txt scan.txt)
 
 # Every section ends on its result line; one that does not was cut short.
 $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
@@ -448,8 +463,9 @@ $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
 
 # ---- bad inputs -------------------------------------------------------------------------------
 # A LEF with a wrong height and a renamed pin, a view of the wrong corner, an
-# SDC that has lost the budget of one output, and two SDCs that read other
-# files. Each comparison must report misses on its bad input.
+# SDC that has lost the budget of one output, two SDCs that read other
+# files, and a chain description with two neighbouring flip-flops of chain 3
+# swapped. Each comparison must report misses on its bad input.
 BAD_DIR := $(READ_BACK_DIR)/bad
 
 .PHONY: handoff-check
@@ -489,6 +505,17 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	        echo "the stand-alone test refused $$sdc, as it must"; \
 	    fi; \
 	done
+	awk '$$1 == "chain" { chain = $$2 } \
+	     chain == 3 && $$1 == "flop" && $$2 == 100 { position = $$2; polarity = $$3; name = $$4; next } \
+	     chain == 3 && $$1 == "flop" && $$2 == 101 { print "flop", position, polarity, $$4; $$4 = name } \
+	     { print }' $(SCAN_VIEW) > $(BAD_DIR)/$(TOP)_scan_chains.txt
+	@READ_BACK_SCAN=$(BAD_DIR)/$(TOP)_scan_chains.txt READ_BACK_SECTION=$(BAD_DIR)/scan.txt \
+	    $(READ_BACK_SCAN_CMD) > $(BAD_DIR)/scan.log 2>&1; \
+	if grep '^MISS' $(BAD_DIR)/scan.txt; then \
+	    echo "the scan read-back refused two swapped flip-flops, as it must"; \
+	else \
+	    echo "the scan read-back did not refuse two swapped flip-flops"; exit 1; \
+	fi
 	@if grep -q '^MISS' $(READ_BACK_REPORT); then \
 	    echo "handoff-check: the read-back found misses"; exit 1; \
 	fi
