@@ -16,8 +16,9 @@ The block is one flat level named ``its`` (top module ``its``), built on ASAP7
 with LVT and SLVT cells and nine single-port SRAM macros. The core clock runs at
 1.111 ns at the slow corner (SS, 0.63 V, 100 C) with the long-life derate, and
 the APB register port runs at 100 MHz on an asynchronous clock. The planned size
-is about 40,000 placed standard cells, corrected at RTL freeze from a first
-estimate of 50,000 (section 12). What is seen at the ports and registers
+is about 35,000 placed standard cells: the first estimate of 50,000 was
+corrected to 40,000 at RTL freeze and to 35,000 in release 1.1, which adds
+fewer repair and hold buffers (section 12). What is seen at the ports and registers
 is specified in the interface specification (ITS command processor: ports,
 registers and behaviour). This document describes how the block is built and
 derives its main sizes and margins.
@@ -208,8 +209,9 @@ aging on top at SS.
 
 The clk tree is rooted at the south-centre pin. Everything above the leaf
 buffers is routed on M5 to M7 under a non-default rule. The nine macro clock
-pins hang on the register tree. Insertion delay must stay within 350 ps and
-skew within 80 ps at SS. Clock gates are ICG cells behind its_clock_gate, with
+pins hang on the register tree, and u_cmd_buf and u_replay_buf take their
+clock earlier than the registers (section 7.3). Insertion delay must stay
+within 350 ps and skew within 80 ps at SS. Clock gates are ICG cells behind its_clock_gate, with
 the test enable on scan_en.
 
 Each reset is asynchronous in assertion and synchronous in release, through
@@ -268,7 +270,43 @@ one core height. On M5 to M7 under a double-spacing rule the trunk stays well
 inside the 350 ps cap with the leaf levels included. Skew is bounded at 80 ps by
 the tree builder.
 
-7.4 Flat timing
+The write data of u_cmd_buf and u_replay_buf comes from registers close by,
+through little or no logic, and a macro input needs 50 ps of hold. An
+earlier macro clock adds to that hold slack and takes the same from the
+setup slack of the macro's inputs, which is at least 428 ps for these two
+macros, and adds it to the cycle of their read data. The tree builder
+balances each macro to the registers through a branch of buffers that
+serve the macro alone. For these two macros the clock tree stage takes the
+buffers of that branch above the leaf buffer out, top first, until the
+macro's clock comes 30 ps earlier at SS or the branch has none left. One
+buffer gives 20 to 30 ps. The skew over all sinks then stays within the
+80 ps bound, which the own clock check measures on the routed design.
+
+7.4 Flow margins
+----------------
+
+The repairs of the layout keep margins on top of the 8 ps hold and 33 ps
+setup uncertainty and the derates, because they time estimated parasitics.
+Each margin covers how much the stage's estimate was seen to read better
+than the extracted routed design, over the endpoints that the stage
+repaired (run causes1, on the layout of release 1.0).
+
+================= ====== ========= =============================================
+Stage             Hold   Setup     Derivation
+================= ====== ========= =============================================
+placement         none   0 ps      ideal clocks; later stages repair again
+clock tree        8 ps   20 ps     hold estimate at most 7.5 ps optimistic;
+                                   setup is repaired again at global route
+global route      5 ps   10 ps     hold estimate at most 4.9 ps optimistic;
+                                   setup estimate never optimistic
+ECO (extracted)   2 ps   5 ps      sign-off read the worst hold endpoints
+                                   0.1 to 0.4 ps lower than the flow
+================= ====== ========= =============================================
+
+No endpoint comes within 150 ps of failing setup, so the setup margins
+add no cell.
+
+7.5 Flat timing
 ---------------
 
 The block is one flat level with no hardened partition inside it, so its own
@@ -362,9 +400,17 @@ runs/ir.rst).
 
 Full scan uses the kit's SDFH flops in 16 chains, 15 on clk and 1 on pclk,
 shifted at 100 MHz. No chain mixes clocks or ends on a synchronizer's first
-stage. The flops are swapped for scan flops after the floorplan and the chains
-are stitched by location after the first global placement. Reset synchronizers
-are not scanned and are held inactive in shift mode by scan_mode.
+stage. The flops are swapped for scan flops after the floorplan. After the
+first global placement the flops of each clock are grouped by the clock gate
+that drives them, the groups are taken from south to north, and the list is
+cut into chains of equal length. Once the clock tree is built, each chain is
+ordered again by leaf buffer: the leaves follow each other from the latest
+clock arrival to the earliest, and each leaf's flops are walked from one to
+its nearest neighbour, with a synchronizer's stages kept together in order.
+A link within one leaf keeps the pessimism credit of the whole common tree,
+and a link between leaves launches on the later clock, so the hold check of
+a shift link rarely needs a buffer (run causes1). Reset synchronizers are
+not scanned and are held inactive in shift mode by scan_mode.
 
 Two checks of the project's own cover what sign-off does not. ``make
 scan-shift`` shifts a pattern through every chain of the placed (and
@@ -467,25 +513,36 @@ of the block gives 29,060 standard cells.
 -----------------
 
 The layout adds buffers at each stage. The table below counts the standard
-cells of each stage's database without taps, row ends and fill, in run whole3.
+cells of each stage's database without taps, row ends and fill, in run r16
+of the flow of release 1.1, with those of release 1.0 (run whole3) beside
+them.
 
-======================== ======== ================================================
-Stage                    Cells    Added
-======================== ======== ================================================
-synthesis                29,060
-placement and repair     34,021   5,206 timing and 171 slew buffers, 228 remapped
-                                  gates, 645 gates fewer
-clock tree               38,492   363 clock buffers, 601 port buffers, 3,951 hold
-                                  buffers, 247 remapped gates
-global route             39,052   518 hold and 42 slew buffers
-routed, after the ECO    39,098   46 hold buffers
-======================== ======== ================================================
+===================== ======== ======== ===============================================
+Stage                 1.0      1.1      Added in 1.1
+===================== ======== ======== ===============================================
+synthesis             29,060   29,060
+placement and repair  34,021   32,510   3,734 slew and load buffers, 173 setup
+                                        buffers, 64 behind tie cells, gates rebuilt
+clock tree            38,492   34,256   341 clock buffers, about 600 port buffers,
+                                        218 slew and 718 hold buffers
+global route          39,052   34,639   376 hold and 23 slew buffers
+routed, after the ECO 39,098   34,640   1 hold buffer
+===================== ======== ======== ===============================================
 
-From the units, the corrected planned size is therefore 29,000 synthesized
-cells, plus 18% for timing and slew repair (5,200), 600 port buffers, 360
-clock buffers and about 4,500 hold buffers, or about 40,000 placed cells. The
-project's own cell check holds the placed count to 40,000 within 10%, and
-the locked cell ceiling of 80,000 is twice that figure.
+In release 1.0 the placer's own repair passes kept 5,206 buffers and
+inverters, made on wires estimated while the cells were still spreading, and
+hold repair added 4,516 buffers, most of them on scan links stitched before
+the clock tree existed (run causes1). Release 1.1 keeps the placer's passes
+as trials, stitches the chains by clock gate and leaf buffer, and repairs
+hold to the margins of section 7.4.
+
+From the units, the planned size is therefore 29,000 synthesized cells, plus
+13% for slew and load repair at placement (3,700), 200 for setup, 600 port
+buffers, 350 clock buffers, 250 slew buffers after the tree and about 1,100
+hold buffers (600 behind input ports, 300 at macro inputs, 100 on scan links
+and 100 elsewhere), or about 35,000 placed cells. The project's own cell
+check holds the placed count to 35,000 within 10%. The locked cell ceiling of
+80,000 was set at twice the earlier planned size of 40,000 and still holds.
 
 At 96 entries the cells take 4,290 um2 and the macros 6,189 um2, so the core
 is 172.7 x 114.5 um at 53.0% utilization. The north macro row needs 165.7 um,

@@ -566,7 +566,7 @@ check-trunk: $(TRUNK_REPORT)
 
 # ---- threshold mix, aging derate, utilization, cell count -------------------------------
 export SLVT_LIMIT_PCT              := 32
-export PLANNED_CELLS               := 40000
+export PLANNED_CELLS               := 35000
 export PLANNED_CELLS_TOLERANCE_PCT := 10
 CELLS_FIRST_ESTIMATE               := 50000
 export OCV_DERATE                  := 0.05
