@@ -602,6 +602,13 @@ hold-buffers: $(call stage_db,final)
 	STAGE_INPUT=$(call stage_db,final) HOLD_REPORT=$(HOLD_REPORT) $(PNR_CMD) $(FLOW_DIR)/hold_buffers.tcl
 	cat $(HOLD_REPORT)
 
+# ---- equivalence of the routed netlist with the RTL -----------------------------
+# The scan chains are stitched again after the tree, so the routed netlist
+# is proved once more, with scan_en held at 0.
+.PHONY: equivalence-routed
+equivalence-routed: $(FINAL_NETLIST)
+	$(EQ_CMD) $(FINAL_NETLIST) $(ITS_BUILD)/equivalence_routed
+
 # ---- causes of the hold and repair buffers -----------------------------------------
 # Listings of the scan links and of every endpoint's slack, estimated at the
 # clock tree and global route stages and extracted on the routed design, and
@@ -658,5 +665,5 @@ signoff:
 signoff-here: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
-	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed handoff-check hold-buffers || status=1; \
+	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed equivalence-routed handoff-check hold-buffers || status=1; \
 	exit $$status

@@ -35,29 +35,30 @@ proc scan_chain_flops {index} {
     return $chain
 }
 
-# The pin or port on a flip-flop's output net through which the chain
-# reaches its scan output.
-proc scan_tail {inst index} {
-    set net [[$inst findITerm QN] getNet]
-    set port "scan_out\[$index\]"
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return $bterm
-        }
-    }
+# The end of a chain that moves to the new last flip-flop: from the scan
+# output port up through repeaters that drive nothing else, to the input
+# of the topmost of them, or the port itself. A repeater that also drives
+# functional loads stays where it is, since moving it would change them.
+proc scan_loads {net} {
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![repeater [$iterm getInst]]} continue
-        set out [lindex [lmap pin [[$iterm getInst] getITerms] {
-            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
-            set pin
-        }] 0]
-        if {$out eq ""} continue
-        lassign [chain_loads [$out getNet]] inputs outputs
-        if {$port in $outputs} {
-            return $iterm
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
     }
-    error "no way from [$inst getName] to $port"
+    return $loads
+}
+
+proc scan_tail {index} {
+    set tail [$::block findBTerm "scan_out\[$index\]"]
+    set net  [$tail getNet]
+    while {[scan_loads $net] == 1} {
+        set driver [scan_driver $net]
+        if {$driver eq "" || ![repeater $driver]} break
+        set tail [$driver findITerm A]
+        set net  [$tail getNet]
+    }
+    return $tail
 }
 
 # Units that move as one: a synchronizer's stages in their order, and
@@ -179,7 +180,7 @@ proc order_scan_chains {report_file} {
     for {set index 0} {[$::block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
         set chain [scan_chain_flops $index]
         set head  [[[lindex $chain 0] findITerm SI] getNet]
-        set tail  [scan_tail [lindex $chain end] $index]
+        set tail  [scan_tail $index]
         lassign [scan_leaf_order [scan_units $chain]] order leaves
         if {[llength $order] != [llength $chain]} {
             error "scan_in\[$index\]: [llength $order] flip-flops ordered of [llength $chain]"
