@@ -8,13 +8,7 @@ set ::clock_tree_built 1
 read_scene_constraints
 
 # ---- parasitics ----------------------------------------------------------------
-if {[info exists ::env(SCAN_LINKS_SPEF)] && $::env(SCAN_LINKS_SPEF) ne ""} {
-    foreach scene $::corner_scenes {
-        read_spef -scene $scene $::env(SCAN_LINKS_SPEF_[string toupper $scene])
-    }
-} else {
-    extract_parasitics -for_timing -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-}
+extract_parasitics -for_timing -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
 
 # ---- clock of a register ------------------------------------------------------
 # The leaf is the cell that drives the register's clock pin; the gate is

@@ -36,9 +36,11 @@ proc scan_chain_flops {index} {
 }
 
 # The end of a chain that moves to the new last flip-flop: from the scan
-# output port up through repeaters that drive nothing else, to the input
-# of the topmost of them, or the port itself. A repeater that also drives
-# functional loads stays where it is, since moving it would change them.
+# output port up through buffers that drive nothing else, to the input of
+# the topmost of them, or the port itself. A buffer that also drives
+# functional loads stays where it is, since moving it would change them,
+# and the climb stops below an inverter, which would turn the chain's
+# polarity. An inverter left without a load is swept away.
 proc scan_loads {net} {
     set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -54,7 +56,7 @@ proc scan_tail {index} {
     set net  [$tail getNet]
     while {[scan_loads $net] == 1} {
         set driver [scan_driver $net]
-        if {$driver eq "" || ![repeater $driver]} break
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
         set tail [$driver findITerm A]
         set net  [$tail getNet]
     }
