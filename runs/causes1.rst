@@ -1,6 +1,6 @@
-===========================================================
+=======================================================
 Run causes1: where the buffers of release 1.0 come from
-===========================================================
+=======================================================
 
 The layout of release 1.0 was rebuilt from its flow (run r10: 39,098 placed
 cells, 4,516 hold buffers, the layout of whole4 cell for cell) and read by

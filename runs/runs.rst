@@ -6,6 +6,8 @@ Each row is one run of the flow that decided something. Slacks are at SS with
 OCV, aging, the macro derate and uncertainty in; before the clock tree they
 are taken with ideal clocks. Cells are placed standard cells without taps and
 row ends. A record of each run is in the file named in the first column.
+Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
+marks a run of changes that were committed only after it.
 
 The figures of the last recorded whole sign-off run (whole4, release 1.0)
 are in runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
@@ -27,4 +29,13 @@ ci157 (whole3.rst)               CI           n/a       n/a      n/a       n/a  
 views1 (views1.rst)              views        n/a       n/a      n/a       n/a       n/a    19,782    39,098  d2b3099
 whole4 (whole4.rst)              sign-off     +174.6    0        +13.4     0         0      19,782    39,098  445fce1
 rel1 (whole4.rst)                release      +174.6    0        +13.4     0         0      19,782    39,098  445fce1
+r10 (causes1.rst)                ECO          +168.3    0        +13.6     0         0      19,782    39,098  5d2fc27
+r11 (buffers1.rst)               ECO          +172.1    0        +13.4     0         0      19,782    36,630  work tree
+r12 (buffers1.rst)               ECO          +177.9    0        +5.2      0         0      19,782    35,184  work tree
+r13 (buffers1.rst)               ECO          +158.2    0        +7.4      0         0      19,782    35,426  work tree
+r14 (buffers1.rst)               ECO          +184.7    0        +5.4      0         0      19,782    34,908  work tree
+r15 (buffers1.rst)               stopped      n/a       n/a      n/a       n/a       n/a    19,782    n/a     work tree
+r16 (buffers1.rst)               ECO          +188.0    0        +6.1      0         0      19,782    34,640  b5ef958
+r17 (buffers1.rst)               ECO          +201.1    0        +5.4      0         0      19,782    34,473  4625741
+r18 (buffers1.rst)               ECO          +202.4    0        +5.1      0         0      19,782    34,505  a31862a
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
