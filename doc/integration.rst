@@ -4,8 +4,8 @@ ITS command processor: integration
 
 The block ``its`` is handed to chip integration as a hard macro with its own
 timing views. It is flat, with nine SRAM macros inside, and is placed once in
-each I/O quadrant. The figures below are from the release run of release 1.0
-(run whole4 in runs/whole4.rst), which rebuilt the layout from a clean clone
+each I/O quadrant. The figures below are from the release run of release 1.1
+(run whole6 in runs/whole6.rst), which rebuilt the layout from a clean clone
 and signed it off.
 
 1 Views
@@ -70,9 +70,9 @@ for each net, running north to south over the whole die. Signals use M1 to
 M7 only, and M8 and M9 carry power. A chip grid on M9 or above must connect
 to every strap.
 
-At the workload's activity the block draws 37.0 mW at TT, 33.1 mW of it in
+At the workload's activity the block draws 36.9 mW at TT, 33.1 mW of it in
 the macros at the figures that the specification gives for them. Its own
-static drop is 1.50% on VDD and 1.01% on VSS with every strap fed. The drops
+static drop is 1.49% on VDD and 1.00% on VSS with every strap fed. The drops
 of the block and the chip grid add, so the chip grid above the block must
 keep its own drop within 1.5% of VDD, the rest of the 3% limit.
 
@@ -81,23 +81,25 @@ keep its own drop within 1.5% of VDD, the rest of the 3% limit.
 
 clk (1.111 ns) enters at the south centre. Its tree reaches 7,014 sinks, the
 nine macro clock pins included. Every clock net above the leaf buffers runs
-on M5 to M7, apart from the short pieces that reach a pin.
+on M5 to M7, apart from the short pieces that reach a pin. u_cmd_buf and
+u_replay_buf are clocked about 45 ps earlier than the mean of the
+registers, and are the earliest sinks.
 
 =================================== ==========================
 Figure at SS                        Value
 =================================== ==========================
-insertion delay, latest sink        235 ps
+insertion delay, latest sink        238 ps
 mean insertion delay                207 ps
-skew over all sinks, macros in      44 ps
-clock trunk on M5 / M6 / M7         467 / 1,736 / 1,234 um
+skew over all sinks, macros in      57 ps
+clock trunk on M5 / M6 / M7         370 / 1,400 / 982 um
 =================================== ==========================
 
 The mesh node's port registers are balanced to the block's mean insertion
 delay, which the limit of 350 ps bounds. The timing views give the clock
-path from the clk pin to the registers (156 to 209 ps at SS and 94 to 125
-ps at FF, without derates), so a chip top that reads them sees the same
-arrival. pclk (10 ns) enters on the west edge and has a small tree of its own
-(50 to 54 ps at SS). The two clocks are asynchronous.
+path from the clk pin to the registers (145 to 211 ps at SS and 88 to 125
+ps at FF, without derates, the earliest at the two macros), so a chip top
+that reads them sees the same arrival. pclk (10 ns) enters on the west edge
+and has a small tree of its own (53 to 59 ps at SS). The two clocks are asynchronous.
 
 5 Port timing
 =============
@@ -148,6 +150,11 @@ scan_en and scan_mode both at 1 (``its_shift.sdc``). Chains 0 to 14 are on
 clk and chain 15 on pclk. Chain i runs from scan_in[i] to scan_out[i]. In
 functional mode scan_en and scan_mode must be held at 0.
 
+Since release 1.1 each chain holds the flops of a few clock gates and runs
+through them leaf buffer by leaf buffer, from the latest clock to the
+earliest, so the order differs from that of release 1.0 and follows no
+unit or register name.
+
 The scan flops have an inverting output (QN) only, and QN of one flop drives
 the scan input of the next, so every stage inverts. A buffer or inverter
 that the layout adds on a chain is counted as well. The order of the flops
@@ -196,7 +203,7 @@ edge, order, layer and shape. Both timing views are read by the timer, and
 the cell holds every port of the netlist. For one input and one output of
 each interface and for both clocks, the view's arcs are compared with flat
 timing of the routed block at the same corner. They agree within 0.4 ps,
-except the late clock-to-output arcs at SS, which the view gives up to 1.4
+except the late clock-to-output arcs at SS, which the view gives up to 1.8
 ps later, because a top derates the whole arc as cells (1.09) where the
 block derates its wires as nets (1.05). Both written constraint files read
 alone on the routed netlist with no message and no unconstrained endpoint.

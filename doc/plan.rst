@@ -578,4 +578,8 @@ Release Commit   Sign-off runs
 ======= ======== ============================================================
 1.0     445fce1  whole4 (``make signoff``) and rel1 (release bars) on the
                  same rebuild
+1.1     a31862a  whole6 (``make signoff``) and rel2 (release bars) on the
+                 same rebuild; layout only: scan chains by clock gate and
+                 leaf buffer, derived repair margins, earlier clock on
+                 u_cmd_buf and u_replay_buf
 ======= ======== ============================================================
