@@ -9,7 +9,7 @@ row ends. A record of each run is in the file named in the first column.
 Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
 marks a run of changes that were committed only after it.
 
-The figures of the last recorded whole sign-off run (whole4, release 1.0)
+The figures of the last recorded whole sign-off run (whole6, release 1.1)
 are in runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
 given ``SIGNOFF_RECORD=--record``.
 
@@ -38,4 +38,7 @@ r15 (buffers1.rst)               stopped      n/a       n/a      n/a       n/a  
 r16 (buffers1.rst)               ECO          +188.0    0        +6.1      0         0      19,782    34,640  b5ef958
 r17 (buffers1.rst)               ECO          +201.1    0        +5.4      0         0      19,782    34,473  4625741
 r18 (buffers1.rst)               ECO          +202.4    0        +5.1      0         0      19,782    34,505  a31862a
+whole5 (whole6.rst)              stopped      n/a       n/a      n/a       0         0      19,782    34,473  4625741
+whole6 (whole6.rst)              sign-off     +208.0    0        +5.7      0         0      19,782    34,505  a31862a
+rel2 (whole6.rst)                release      +208.0    0        +5.7      0         0      19,782    34,505  a31862a
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
