@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# eqcheck.sh : placed netlist against the RTL with eqcheck
+# eqcheck.sh : a placed or routed netlist against the RTL
 # ============================================================================
 #
 # Usage: tools/eqcheck.sh NETLIST WORK_DIR
