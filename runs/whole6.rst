@@ -200,7 +200,19 @@ u_replay_buf, 10.4 mV on VDD; 0 router violations, 0 opens and shorts on
 utilization of the core by cells and macros is 59.6%, against 61.3% in
 release 1.0.
 
-7 Not checked
+7 Hand-off views
+================
+
+``make handoff`` in the clone wrote the views of release 1.1, and ``make
+handoff-check`` read them back (section 5). The LEF is byte for byte the
+one written from the rebuild of release 1.0 (r10), and the pin order file is
+unchanged. The netlist, both SPEF files and the scan chain description are
+new, and ``its_func.sdc`` names other reference registers for the port
+budgets, since the tree changed. The view arcs agreed with flat timing
+within 0.4 ps, except the late clock-to-output arcs at SS, up to 1.8 ps
+(scan_out[0]).
+
+8 Not checked
 =============
 
 The SRAM macros have typical views only, so the timing through them, the
