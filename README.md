@@ -71,9 +71,9 @@ Open, none of which stands in the pending list:
   least input delay of 0, and only an earlier clock on those registers
   would remove them (`runs/causes1.rst`). The kit's delay cells, which the
   flow's cell list bars, were not tried.
-- CI takes about 40 minutes (40 in a run of `.ci/run` from a clean clone
-  of 62797ce), over the 20-minute aim, because sign-off's mutant check
-  compiles the mutated design for about 35 minutes.
+- CI takes about 32 minutes (32 in a run of `.ci/run` from a clean clone
+  of c3728c8 with an empty HOME), over the 20-minute aim, because sign-off's
+  mutant check compiles the mutated design for about 30 minutes.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
   command's start is not visible at the ports to the cycle. Two tests
@@ -91,7 +91,7 @@ Test command: `make ci`
 `make ci` runs sign-off's checks of the RTL and testbench with coverage and
 mutants, the project's own mutants, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks and the
-floorplan check. It needs about 40 minutes and 27 GB.
+floorplan check. It needs about 32 minutes and 27 GB.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
