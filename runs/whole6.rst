@@ -200,7 +200,33 @@ u_replay_buf, 10.4 mV on VDD; 0 router violations, 0 opens and shorts on
 utilization of the core by cells and macros is 59.6%, against 61.3% in
 release 1.0.
 
-7 Hand-off views
+7 Causes again on release 1.1
+=============================
+
+``make hold-causes`` on the layout of r18, which equals this rebuild, gives
+the listings of runs/causes1.rst for release 1.1:
+
+.. code-block:: text
+
+   scan links by clock
+     kind                             links  buffered  buffers
+     same leaf buffer                  6791         0        0
+     same clock gate, other leaf        158         6        6
+     other clock gate                   129        30       30
+   clock tree stage (placement) estimate minus routed extraction, hold
+        192  min  -15.0  1%  -13.5  median   -1.4  99%   10.1  99.9%   10.7  max   10.7
+   global route stage estimate minus routed extraction, hold
+        487  min   -4.2  1%   -2.7  median   -0.2  99%    3.6  99.9%    5.5  max    5.5
+
+The other 25 of the 61 buffers on scan inputs sit behind the scan_in ports.
+Over the few endpoints that the new layout repaired, the estimates read hold
+up to 10.7 ps (clock tree) and 5.5 ps (global route) better than
+extraction, more than the margins of 8 and 5 ps derived on release 1.0. The
+ECO stage, which repairs on extracted parasitics with its own 2 ps, covers
+the rest: it added one hold buffer, and sign-off's least hold slack is
++5.7 ps. The margins were left as derived.
+
+8 Hand-off views
 ================
 
 ``make handoff`` in the clone wrote the views of release 1.1, and ``make
@@ -212,7 +238,7 @@ budgets, since the tree changed. The view arcs agreed with flat timing
 within 0.4 ps, except the late clock-to-output arcs at SS, up to 1.8 ps
 (scan_out[0]).
 
-8 Not checked
+9 Not checked
 =============
 
 The SRAM macros have typical views only, so the timing through them, the

@@ -71,6 +71,11 @@ Open, none of which stands in the pending list:
   least input delay of 0, and only an earlier clock on those registers
   would remove them (`runs/causes1.rst`). The kit's delay cells, which the
   flow's cell list bars, were not tried.
+- The hold margins of the clock tree and global route stages (8 and 5 ps)
+  were derived on the layout of release 1.0; on that of release 1.1 their
+  estimates were up to 10.7 and 5.5 ps optimistic over the few endpoints
+  they repaired, and the ECO on extracted parasitics covers the rest
+  (`runs/whole6.rst`, section 7).
 - CI takes about 32 minutes (32 in a run of `.ci/run` from a clean clone
   of c3728c8 with an empty HOME), over the 20-minute aim, because sign-off's
   mutant check compiles the mutated design for about 30 minutes.
@@ -98,7 +103,7 @@ floorplan check. It needs about 32 minutes and 27 GB.
 | `make bench` | the testbench's twelve runs on the RTL | 5 minutes on 4 threads, mostly the build |
 | `make handoff` | synthesis, layout to GDS and every hand-off view, into `build/its/handoff/` | 10 minutes |
 | `make handoff-check` | reads every view back against the routed layout | 1 minute after `handoff` |
-| `make signoff` | clones the committed design, rebuilds it, runs the sign-off command and the own checks | about 55 minutes, 27 GB |
+| `make signoff` | clones the committed design, rebuilds it, runs the sign-off command and the own checks | about 46 minutes, 27 GB |
 | `make unit-sizes` | synthesized cells of each unit, for the size plan | 1 minute |
 | `make hold-buffers` | the routed design's hold buffers by the pins they reach | 1 minute after `handoff` |
 | `make hold-causes` | scan links, estimated and extracted slack of every endpoint, and placement repair buffers, summed up | 6 minutes after `handoff` |
