@@ -513,9 +513,9 @@ of the block gives 29,060 standard cells.
 -----------------
 
 The layout adds buffers at each stage. The table below counts the standard
-cells of each stage's database without taps, row ends and fill, in run r16
-of the flow of release 1.1, with those of release 1.0 (run whole3) beside
-them.
+cells of each stage's database without taps, row ends and fill, in run r18
+(the layout of release 1.1, run whole6), with those of release 1.0 (run
+whole3) beside them.
 
 ===================== ======== ======== ===============================================
 Stage                 1.0      1.1      Added in 1.1
@@ -523,10 +523,10 @@ Stage                 1.0      1.1      Added in 1.1
 synthesis             29,060   29,060
 placement and repair  34,021   32,510   3,734 slew and load buffers, 173 setup
                                         buffers, 64 behind tie cells, gates rebuilt
-clock tree            38,492   34,256   341 clock buffers, about 600 port buffers,
-                                        218 slew and 718 hold buffers
-global route          39,052   34,639   376 hold and 23 slew buffers
-routed, after the ECO 39,098   34,640   1 hold buffer
+clock tree            38,492   34,112   341 clock buffers, about 600 port buffers,
+                                        216 slew, 127 setup and 713 hold buffers
+global route          39,052   34,504   340 hold and 52 slew buffers
+routed, after the ECO 39,098   34,505   1 hold buffer
 ===================== ======== ======== ===============================================
 
 In release 1.0 the placer's own repair passes kept 5,206 buffers and
@@ -538,11 +538,12 @@ hold to the margins of section 7.4.
 
 From the units, the planned size is therefore 29,000 synthesized cells, plus
 13% for slew and load repair at placement (3,700), 200 for setup, 600 port
-buffers, 350 clock buffers, 250 slew buffers after the tree and about 1,100
-hold buffers (600 behind input ports, 300 at macro inputs, 100 on scan links
-and 100 elsewhere), or about 35,000 placed cells. The project's own cell
-check holds the placed count to 35,000 within 10%. The locked cell ceiling of
-80,000 was set at twice the earlier planned size of 40,000 and still holds.
+buffers, 350 clock buffers, 250 slew and 100 setup buffers after the tree and
+about 1,100 hold buffers (600 behind input ports, 300 at macro inputs, 100 on
+scan links and 100 elsewhere), or about 35,000 placed cells. The project's own cell
+check holds the placed count to 35,000 within 10% (34,505 in run whole6).
+The locked cell ceiling of 80,000 was set at twice the earlier planned size
+of 40,000 and still holds.
 
 At 96 entries the cells take 4,290 um2 and the macros 6,189 um2, so the core
 is 172.7 x 114.5 um at 53.0% utilization. The north macro row needs 165.7 um,
