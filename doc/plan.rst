@@ -538,10 +538,11 @@ hold to the margins of section 7.4.
 
 From the units, the planned size is therefore 29,000 synthesized cells, plus
 13% for slew and load repair at placement (3,700), 200 for setup, 600 port
-buffers, 350 clock buffers, 250 slew and 100 setup buffers after the tree and
+buffers, 350 clock buffers, 250 slew and 100 setup buffers after the tree,
 about 1,100 hold buffers (600 behind input ports, 300 at macro inputs, 100 on
-scan links and 100 elsewhere), or about 35,000 placed cells. The project's own cell
-check holds the placed count to 35,000 within 10% (34,505 in run whole6).
+scan links and 100 elsewhere) and, from release 1.2, 570 spare and tie cells
+(section 13), or about 35,600 placed cells. The project's own cell check
+holds the placed count to 35,600 within 10%.
 The locked cell ceiling of 80,000 was set at twice the earlier planned size
 of 40,000 and still holds.
 
@@ -549,7 +550,151 @@ At 96 entries the cells take 4,290 um2 and the macros 6,189 um2, so the core
 is 172.7 x 114.5 um at 53.0% utilization. The north macro row needs 165.7 um,
 so the core keeps about 7 um of margin in width.
 
-13 RTL freeze
+13 Spare cells
+==============
+
+The layout carries clusters of spare gates and flops, so that a logic fix
+found after the base layers are made can be wired in metal only. The spares
+are inserted after global placement, before repair and the clock tree, by
+the stage ``flow/spares.tcl``.
+
+13.1 What a fix needs
+---------------------
+
+Three kinds of fix are likely in this block. The table below gives the
+cells of each, in the kinds of the spare mix. An added state of the
+executor (5-bit state) or of the walker (4-bit state) uses a free code, so
+it changes the next-state terms of three bits, decodes the new code and
+qualifies its entry. A compare of a 20-bit field against a register takes
+one XOR a bit and a tree of 19 two-input gates. A qualifying term on a
+stall or a ready takes one gate for the term and an AND-OR for its mux.
+
+=============================== ===== ===== ====== ===== ===== ===== ===== =====
+Fix                             INV   BUF   NAND2  NOR2  AO21  OA21  XOR2  flop
+=============================== ===== ===== ====== ===== ===== ===== ===== =====
+added state or transition       3     1     3      2     3     2     0     1
+20-bit compare with a register  1     0     6      13    0     0     20    0
+qualifying term and mux         2     1     2      0     1     1     0     0
+two fixes at once (largest)     5     2     9      15    4     3     20    2
+=============================== ===== ===== ====== ===== ===== ===== ===== =====
+
+The last row takes, for each kind, the largest sum over two of the fixes,
+with one flop more for a compare whose result must be registered. The pool
+must hold this near any place where two such fixes meet, which is 60 cells.
+
+13.2 Cell mix
+-------------
+
+Each cluster holds a quarter of that need, rounded up, so that the four
+clusters around any point of the units where fixes are likeliest hold two
+fixes (section 13.3). The cells are the kinds and drive strengths that the
+design uses most, all LVT, which is 99% of its cells. The table below gives
+one cluster.
+
+============ ====== =====================================================
+Cell         Count  Use
+============ ====== =====================================================
+INVx1        2      inversions, constants of a compare
+BUFx2        1      a repeater on a long fix wire
+NAND2x1      3      decodes, compare tree
+NOR2x1       4      compare tree
+AO21x1       1      AND-OR: added next-state terms, muxes
+OA21x2       1      OR-AND: qualified stalls and readies
+XOR2x2       5      bitwise compare
+SDFHx1       1      a state or result bit, a scan flop like the others
+TIELOx1      1      ties every input of the cluster low
+============ ====== =====================================================
+
+The AND-OR and OR-AND gates are the smallest drives the design uses for
+them (AO21x1, OA21x2), and the XOR is the 2x drive, which is the one it
+uses most.
+
+13.3 Reach and lattice
+----------------------
+
+A fix joins a path of its unit, so a spare is useful only as far from the
+logic as that path's setup slack allows. The worst setup slack at SS with
+aging over the paths into and out of the registers of the executor, the
+walker, the tracker and the register file is 202 ps on the layout of
+release 1.1 (flow timing on its extracted parasitics). A fix of three gate
+levels costs about 80 ps there (about 25 ps a gate at SS, times the late
+derate of 1.09), and 20 ps is kept as the margin of the clock tree stage.
+That leaves 102 ps for the wire from the logic out to the cluster and back.
+
+An ECO wire on M2 to M4 has about 0.18 fF/um (0.154 to 0.189) and 34
+ohm/um. An x1 gate of the mix drives 5.1 ps/fF at SS, so the wire costs
+5.1 x 0.18 x 1.09 = 1.0 ps/um of driven length, plus a distributed term
+of 0.38 rc, about 0.0024 ps/um2 times the length squared. Two wires of
+length d then give 2.0 d + 0.005 d^2 <= 102 ps, so d is at most 46 um. The
+bound on the distance from a functional cell to the nearest spare of each
+type is 45 um.
+
+The paths that end at macro inputs have at least 302 ps of setup slack (run
+causes1), so cells in front of macro pins in the north row reach 84 um by
+the same sum, and their bound is 80 um. Those cells stand in pin channels,
+where no spare may stand, up to 42 um north of the nearest cluster.
+
+Sites lie on a lattice over the core at a dense pitch of 20 um (9 by 7
+sites of 19.2 x 16.4 um). Every second site in each direction is a base
+site and always gets a cluster, so base clusters are 38.4 x 32.7 um apart,
+and the farthest point of the core is (38.4 + 32.7) / 2 = 36 um from one,
+within the 45 um bound with room for the cluster's own spread. A site
+between them gets a cluster where at least 10 registers of the executor,
+walker, tracker and register file stand within its lattice cell, found by
+query from the placed design. There the four clusters around a point lie
+within twice the dense pitch, 40 um, and hold two fixes between them.
+
+Spares are kept 2 um clear of the macros and of the pin channels in front
+of macro pins, 4 um from the core edge, where the port buffers stand, and
+out of the channel of the clock trunk: 10 um wide and 40 um north from the
+clk pin, where the root buffer and the first trunk wire stand. A site that
+falls there moves to the nearest free point within 10 um, or is dropped.
+Sites closer than 10 um to a kept one are dropped.
+
+On the layout of release 1.1 this gives 30 clusters, 14 base and 16 dense:
+540 spare cells and 30 tie cells, 570 cells in all, or 1.6% of the placed
+cells. The largest distances measured on the routed design are given in
+section 15 for each release.
+
+13.4 How the spares sit
+-----------------------
+
+Every input of a spare is on its cluster's tie net, and every output is
+open. Spare gates and tie cells are dont_touch, so no repair sizes, moves
+or buffers them. No spare flop is in a scan chain: its scan input and scan
+enable are tied low with its data input.
+
+The spare flops are clocked. Their clock pins are joined to clk before the
+clock tree is built, so the tree builder hangs them on its leaves with the
+registers, and they are held (dont_touch) from the clock tree stage on,
+since a held flop stops the tree builder. A fix that uses a flop then
+needs no new clock wire and brings no clock of its own into the tree. The
+cost is 30 sinks among about 7,100 and their clock pin power. A tied clock
+would have left the flops off the tree, but a fix would then have to wire
+a clock from a leaf through the metal, with a skew that no tree step
+balances.
+
+13.5 Metal-only fixes
+---------------------
+
+The next change that uses the spares is made on the frozen database of
+release 1.2. It may change only the layers below, so that the base layers
+stay as they are.
+
+================ ==================================================
+Layers           A metal-only fix
+================ ==================================================
+devices, M0, M1  unchanged, with the cell layouts and their pins
+V1 to V6, M2     cut a spare's input off its tie net, wire the
+to M7            spares in, reroute the nets that the fix touches
+M5 to M7 trunk   unchanged: clock trunk wires keep their place
+V7, M8, V8, M9   unchanged: the power grid
+================ ==================================================
+
+A fix can change the layers that the design routes signals on and nothing
+else. A spare flop keeps its place on its leaf, and a fix reads its QN.
+
+14 RTL freeze
 =============
 
 The RTL (rtl/ and the macro and cell models in models/) is frozen at commit
@@ -565,7 +710,7 @@ Commit Change                  Reason
 none
 ====== ======================= ===============================================
 
-14 Releases
+15 Releases
 ===========
 
 A release is a commit whose clean rebuild passed the whole sign-off, the
