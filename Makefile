@@ -39,7 +39,7 @@ ci-function: signoff-function
 
 ci-layout:
 	$(MAKE) own-mutants-parallel
-	$(MAKE) -j1 place equivalence check-floorplan early
+	$(MAKE) -j1 place equivalence check-floorplan check-spares early
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout

@@ -242,11 +242,19 @@ proc check_macro_supply {} {
     return $::flow_misses
 }
 
+# ---- spare cells ---------------------------------------------------------------
+# Spare cells and their tie cells carry the prefix spare_ and serve no
+# function until a metal fix connects them.
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 # ---- scan chains -------------------------------------------------------------
 # Traced in the netlist from each scan input, through buffers and inverters,
 # one scan flip-flop after another, to the scan output of the same index.
 # The chains count as expected, each stays on one clock, every scan
-# flip-flop is on a chain, and a synchronizer's stages follow each other.
+# flip-flop but the spares is on a chain, and a synchronizer's stages follow
+# each other.
 proc repeater {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -287,7 +295,7 @@ proc check_chains {clk_chains pclk_chains} {
     set block [ord::get_db_block]
     set scan_total 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             incr scan_total
         }
     }

@@ -31,6 +31,14 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW] -apply_ndr none
 report_cts -out_file [setting PNR_DIR]/reports/cts_tree.txt
 
+# The tree builder has hung the spare flip-flops on its leaves, so they are
+# held from here on like the other spares.
+foreach inst [$block getInsts] {
+    if {[is_spare $inst] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # ---- timing with the trees -----------------------------------------------------
 # The constraints are read again, so that the port budgets count from the
 # mean clock arrival at the registers.

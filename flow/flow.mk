@@ -86,6 +86,26 @@ PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_PITCH PDN_MACRO_PITCH MACRO_HA
 export SCAN_CHAINS_CLK  := 15
 export SCAN_CHAINS_PCLK := 1
 
+# ---- spare cells ----------------------------------------------------------------
+# Mix, lattice and bounds are derived in the plan, section 13.
+export SPARE_PITCH           := 20
+export SPARE_DENSE_UNITS     := u_cmd_exec u_table_walk u_tracker u_regs
+export SPARE_DENSE_REGISTERS := 10
+export SPARE_FLAVOUR         := _ASAP7_75t_L
+export SPARE_MIX             := INVx1 2 BUFx2 1 NAND2x1 3 NOR2x1 4 AO21x1 1 OA21x2 1 XOR2x2 5 SDFHx1 1
+export SPARE_TIE             := TIELOx1
+export SPARE_MACRO_CLEARANCE := 2
+export SPARE_EDGE            := 4
+export SPARE_TRUNK_WIDTH     := 10
+export SPARE_TRUNK_LENGTH    := 40
+export SPARE_CLUSTER_WIDTH   := 3.0
+export SPARE_CLUSTER_HEIGHT  := 0.81
+export SPARE_BOUND           := 45
+export SPARE_CHANNEL_BOUND   := 80
+SPARE_SETTINGS := SPARE_PITCH SPARE_DENSE_UNITS SPARE_DENSE_REGISTERS SPARE_FLAVOUR SPARE_MIX SPARE_TIE \
+                  SPARE_MACRO_CLEARANCE SPARE_EDGE SPARE_TRUNK_WIDTH SPARE_TRUNK_LENGTH SPARE_CLUSTER_WIDTH \
+                  SPARE_CLUSTER_HEIGHT
+
 # ---- placement -----------------------------------------------------------------
 # The placer's own repair passes are trials only; the repair stage buffers
 # what the placed wires need.
@@ -163,7 +183,8 @@ $(eval $(call stage_rule,pdn,$(call stage_db,taps),,$(PDN_SETTINGS)))
 $(eval $(call stage_rule,scan_swap,$(call stage_db,pdn),,))
 $(eval $(call stage_rule,global_place,$(call stage_db,scan_swap),,PLACE_DENSITY PLACE_KEEP_REPAIR SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stage_rule,scan_stitch,$(call stage_db,global_place),,SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
-$(eval $(call stage_rule,repair,$(call stage_db,scan_stitch),,SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
+$(eval $(call stage_rule,spares,$(call stage_db,scan_stitch),$(FLOW_DIR)/spare_sites.tcl,$(SPARE_SETTINGS)))
+$(eval $(call stage_rule,repair,$(call stage_db,spares),,SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
 
 floorplan: $(call stage_db,pins)
 
@@ -190,6 +211,36 @@ check-floorplan: $(call stage_db,repair)
 	else \
 	    grep MISS $(PNR_DIR)/check_turned.log; echo "check_floorplan refused the turned macro, as it must"; \
 	fi
+
+# ---- spare clusters ------------------------------------------------------------------
+# The check runs on the placed design, then on two copies that it must
+# refuse: one with a spare's output joined to a functional net, and one
+# with a whole cluster removed. On the routed design the spare flip-flops
+# must be held as well.
+export SPARE_CLUSTER_SPREAD := 6
+SPARE_DIR := $(PNR_DIR)/spares
+CHECK_SPARES = SPARE_FLOPS_HELD=$(2) CHECK_DB=$(1) SPARE_REPORT=$(3) $(PNR_CMD) $(FLOW_DIR)/check_spares.tcl
+
+define spare_check
+	mkdir -p $(SPARE_DIR)
+	$(call CHECK_SPARES,$(1),$(2),$(SPARE_DIR)/$(3).txt)
+	STAGE_INPUT=$(1) SPARE_BAD_DIR=$(SPARE_DIR) $(PNR_CMD) $(FLOW_DIR)/spare_bad.tcl > $(SPARE_DIR)/bad.log 2>&1 || \
+	    { tail -5 $(SPARE_DIR)/bad.log; exit 1; }
+	@for bad in output_joined cluster_missing; do \
+	    if $(call CHECK_SPARES,$(SPARE_DIR)/$$bad.odb,$(2),$(SPARE_DIR)/$$bad.txt) > $(SPARE_DIR)/$$bad.log 2>&1; then \
+	        echo "check_spares passed the bad input $$bad"; exit 1; \
+	    else \
+	        grep MISS $(SPARE_DIR)/$$bad.txt | head -3; echo "check_spares refused the bad input $$bad, as it must"; \
+	    fi; \
+	done
+endef
+
+.PHONY: check-spares check-spares-routed
+check-spares: $(call stage_db,repair)
+	$(call spare_check,$(call stage_db,repair),0,placed)
+
+check-spares-routed: $(call stage_db,final)
+	$(call spare_check,$(call stage_db,final),1,routed)
 
 # ---- sign-off's early checks on the placed design ---------------------------------
 early: $(call stage_db,repair)
@@ -367,8 +418,16 @@ $(SCAN_VIEW): $(call stage_db,final) $(FLOW_DIR)/scan_view.tcl $(COMMON_TCL) | $
 	STAGE_INPUT=$(call stage_db,final) SCAN_VIEW=$@ \
 	    $(PNR_CMD) -log $(PNR_DIR)/scan_view.log $(FLOW_DIR)/scan_view.tcl
 
+# ---- spare cells --------------------------------------------------------------------
+# Every spare with its cell, location, orientation and cluster.
+SPARE_VIEW := $(HANDOFF_DIR)/$(TOP)_spares.txt
+
+$(SPARE_VIEW): $(call stage_db,final) $(FLOW_DIR)/spare_view.tcl $(COMMON_TCL) | $(HANDOFF_DIR)
+	STAGE_INPUT=$(call stage_db,final) SPARE_VIEW=$@ \
+	    $(PNR_CMD) -log $(PNR_DIR)/spare_view.log $(FLOW_DIR)/spare_view.tcl
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef .pins _clock_trunk.txt) \
-                 $(HANDOFF_SDCS) $(SCAN_VIEW)
+                 $(HANDOFF_SDCS) $(SCAN_VIEW) $(SPARE_VIEW)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -449,8 +508,16 @@ $(READ_BACK_DIR)/scan.txt: $(SCAN_VIEW) $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read
 	READ_BACK_SCAN=$< READ_BACK_SECTION=$@ $(READ_BACK_SCAN_CMD) > $(READ_BACK_DIR)/scan.log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/scan.log; exit 1; }
 
+# ---- spare cells listed against the routed layout --------------------------------------------
+READ_BACK_SPARES_CMD = STAGE_INPUT=$(call stage_db,final) $(PNR_CMD) $(FLOW_DIR)/read_back_spares.tcl
+
+$(READ_BACK_DIR)/spares.txt: $(SPARE_VIEW) $(call stage_db,final) $(FLOW_DIR)/read_back_spares.tcl | $(READ_BACK_DIR)
+	READ_BACK_SPARES=$< READ_BACK_SECTION=$@ $(READ_BACK_SPARES_CMD) > $(READ_BACK_DIR)/spares.log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/spares.log; exit 1; }
+
 # ---- report -------------------------------------------------------------------------------------
-READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt sdc_func.txt sdc_shift.txt scan.txt)
+READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt sdc_func.txt sdc_shift.txt scan.txt \
+                      spares.txt)
 
 # Every section ends on its result line; one that does not was cut short.
 $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
@@ -464,8 +531,9 @@ $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
 # ---- bad inputs -------------------------------------------------------------------------------
 # A LEF with a wrong height and a renamed pin, a view of the wrong corner, an
 # SDC that has lost the budget of one output, two SDCs that read other
-# files, and a chain description with two neighbouring flip-flops of chain 3
-# swapped. Each comparison must report misses on its bad input.
+# files, a chain description with two neighbouring flip-flops of chain 3
+# swapped, and a spare list with one spare moved by a site. Each comparison
+# must report misses on its bad input.
 BAD_DIR := $(READ_BACK_DIR)/bad
 
 .PHONY: handoff-check
@@ -515,6 +583,15 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	    echo "the scan read-back refused two swapped flip-flops, as it must"; \
 	else \
 	    echo "the scan read-back did not refuse two swapped flip-flops"; exit 1; \
+	fi
+	awk '$$1 == "spare" && !moved { $$4 = sprintf("%.3f", $$4 + 0.054); moved = 1 } { print }' \
+	    $(SPARE_VIEW) > $(BAD_DIR)/$(TOP)_spares.txt
+	@READ_BACK_SPARES=$(BAD_DIR)/$(TOP)_spares.txt READ_BACK_SECTION=$(BAD_DIR)/spares.txt \
+	    $(READ_BACK_SPARES_CMD) > $(BAD_DIR)/spares.log 2>&1; \
+	if grep '^MISS' $(BAD_DIR)/spares.txt; then \
+	    echo "the spare read-back refused a spare moved by one site, as it must"; \
+	else \
+	    echo "the spare read-back did not refuse a spare moved by one site"; exit 1; \
 	fi
 	@if grep -q '^MISS' $(READ_BACK_REPORT); then \
 	    echo "handoff-check: the read-back found misses"; exit 1; \
@@ -566,7 +643,7 @@ check-trunk: $(TRUNK_REPORT)
 
 # ---- threshold mix, aging derate, utilization, cell count -------------------------------
 export SLVT_LIMIT_PCT              := 32
-export PLANNED_CELLS               := 35000
+export PLANNED_CELLS               := 35600
 export PLANNED_CELLS_TOLERANCE_PCT := 10
 CELLS_FIRST_ESTIMATE               := 50000
 export OCV_DERATE                  := 0.05
@@ -665,5 +742,6 @@ signoff:
 signoff-here: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
-	$(MAKE) -k check-floorplan checks reset-x scan-shift-routed equivalence-routed handoff-check hold-buffers || status=1; \
+	$(MAKE) -k check-floorplan check-spares-routed checks reset-x scan-shift-routed equivalence-routed handoff-check \
+	    hold-buffers || status=1; \
 	exit $$status

@@ -194,7 +194,7 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
 
 set off_chain {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     if {![dict exists $taken $inst]} {
         lappend off_chain [plain [$inst getName]]
     }

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 set ::clock_tree_built 1
 read_scene_constraints
 
@@ -84,7 +85,7 @@ set out [open [setting SCAN_LINKS_REPORT] w]
 puts $out "# launch capture same_leaf same_gate hold_buffers other_buffers launch_ps capture_ps difference_ps check_difference_ps si_slack_ps"
 set links 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     lassign [scan_source [$inst findITerm SI]] source holds others
     if {$source eq "port"} continue
     if {$source eq ""} {
