@@ -320,18 +320,25 @@ $(VIEW_SDC): $(SDC_FILES)
 	! grep -l set_driving_cell $(VIEW_SDC_DIR)/*
 
 # ---- timing views, parasitics, abstract ----------------------------------------------
-# One session a corner. The slow session also writes the LEF abstract and
-# the constraints of each mode as the timer holds them.
+# One session a corner and mode. The slow functional session also writes the
+# LEF abstract and the constraints of each mode as the timer holds them. The
+# shift session of a corner reads the parasitics that the functional one
+# extracted. The functional views keep their names without a mode.
 VIEW_FILES = $(call stage_db,final) $(VIEW_SDC) $(FLOW_DIR)/views.tcl | $(HANDOFF_DIR)
 
+view_name = $(if $(filter-out func,$(1)),$(1)_)$(2)
+
 define view_rule
-$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(VIEW_FILES)
-	VIEW_DB=$(call stage_db,final) VIEW_LIBS="$(2)" VIEW_ROLE=$(3) VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) \
-	    VIEW_SHIFT_SDC=$(VIEW_SHIFT_SDC) $(PNR_CMD) -log $(PNR_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl
+$(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib: $(VIEW_FILES) $(5)
+	VIEW_DB=$(call stage_db,final) VIEW_LIBS="$(2)" VIEW_ROLE=$(3) VIEW_CORNER=$(1) VIEW_MODE=$(4) \
+	    VIEW_SDC=$(VIEW_SDC_DIR)/$(4).sdc VIEW_SHIFT_SDC=$(VIEW_SHIFT_SDC) \
+	    $(PNR_CMD) -log $(PNR_DIR)/views_$(call view_name,$(4),$(1)).log $(FLOW_DIR)/views.tcl
 endef
 
-$(eval $(call view_rule,SS,$(SLOW_LIBS),slow))
-$(eval $(call view_rule,FF,$(FAST_LIBS),fast))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,$(HANDOFF_DIR)/$(TOP)_SS.spef))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,$(HANDOFF_DIR)/$(TOP)_FF.spef))
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/$(TOP)_SS.lib
 	@test -f $@
@@ -367,7 +374,8 @@ $(SCAN_VIEW): $(call stage_db,final) $(FLOW_DIR)/scan_view.tcl $(COMMON_TCL) | $
 	STAGE_INPUT=$(call stage_db,final) SCAN_VIEW=$@ \
 	    $(PNR_CMD) -log $(PNR_DIR)/scan_view.log $(FLOW_DIR)/scan_view.tcl
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef .pins _clock_trunk.txt) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib .v _SS.spef \
+                   _FF.spef .pins _clock_trunk.txt) \
                  $(HANDOFF_SDCS) $(SCAN_VIEW)
 
 .PHONY: handoff

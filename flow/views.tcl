@@ -20,31 +20,38 @@ foreach lib [concat [setting VIEW_LIBS] [setting MACRO_LIBS]] {
 }
 read_db [setting VIEW_DB]
 
-# The view constraints are the functional ones without driving cells, which
+# The view constraints are those of one mode without driving cells, which
 # the timing model would count into every arc.
 set ::SIGNOFF_ROLE     [setting VIEW_ROLE]
 set ::clock_tree_built 1
 read_sdc [setting VIEW_SDC]
 
 # ---- parasitics --------------------------------------------------------------
+# The functional session extracts each corner, and the shift session reads
+# the file that it wrote.
+set mode      [setting VIEW_MODE]
 set corner    [setting VIEW_CORNER]
 set top       [setting TOP]
 set directory [setting HANDOFF_DIR]
-extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-write_spef $directory/${top}_$corner.spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
+    write_spef $directory/${top}_$corner.spef
+}
 read_spef $directory/${top}_$corner.spef
 
 # ---- timing view -------------------------------------------------------------
-write_timing_model -library_name ${top}_$corner -cell_name $top $directory/${top}_$corner.lib
-set timing [setting PNR_DIR]/reports/views_${corner}_timing.txt
+# The functional views keep the names without a mode.
+set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+write_timing_model -library_name ${top}_$name -cell_name $top $directory/${top}_$name.lib
+set timing [setting PNR_DIR]/reports/views_${name}_timing.txt
 report_checks -path_delay max -format end -group_path_count 5 > $timing
 report_checks -path_delay min -format end -group_path_count 5 >> $timing
 
-# ---- abstract and constraints, from the slow session -------------------------
+# ---- abstract and constraints, from the slow functional session --------------
 # The timer writes each mode's constraints flat, so that they stand alone.
 # The shift mode is read last, into a mode of its own, once everything of
 # the functional mode is written.
-if {[setting VIEW_ROLE] eq "slow"} {
+if {$mode eq "func" && [setting VIEW_ROLE] eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $directory/$top.lef
     write_sdc $directory/${top}_func.sdc
 
