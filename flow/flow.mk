@@ -400,6 +400,12 @@ export READ_BACK_INPUTS  := msi_devid[0] axi_rdata[0] axi_awready redist_ack_dat
 export READ_BACK_OUTPUTS := msi_ready axi_araddr[47] redist_msg_data[0] apb_prdata[0] scan_out[0] scan_out[15]
 export READ_BACK_CLOCKS  := clk pclk
 
+# In shift mode, the scan ports of a clk chain and of the pclk chain, and an
+# output of each interface, which toggles as its register shifts. The
+# functional inputs reach only data pins that scan_en deselects.
+READ_BACK_SHIFT_INPUTS  := scan_in[0] scan_in[15]
+READ_BACK_SHIFT_OUTPUTS := scan_out[0] scan_out[15] msi_ready axi_araddr[47] redist_msg_data[0] apb_prdata[0]
+
 # A view arc and the flat figure may differ by this much (ps). The view
 # applies the top's late cell derate to the wire delays inside an output
 # arc too, which the flat timing derates by the smaller net figure.
@@ -418,30 +424,35 @@ $(READ_BACK_DIR)/lef.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins $
 	READ_BACK_LEF=$< READ_BACK_SECTION=$@ $(READ_BACK_LEF_CMD) > $(READ_BACK_DIR)/lef.log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/lef.log; exit 1; }
 
-# ---- timing views against flat timing, one corner a session -------------------------------
+# ---- timing views against flat timing, one corner and mode a session ------------------------
+# The view of a mode is timed in a top with that mode's written constraints.
 READ_BACK_ARCS := $(FLOW_DIR)/read_back_arcs.tcl
 
-define read_back_rule
-$(READ_BACK_DIR)/flat_$(1).tcl: $(call stage_db,final) $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEW_SDC) \
-                                $(FLOW_DIR)/read_back_flat.tcl $(READ_BACK_ARCS) | $(READ_BACK_DIR)
-	READ_BACK_DB=$(call stage_db,final) READ_BACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef VIEW_SDC=$(VIEW_SDC) \
-	    VIEW_LIBS="$(2)" VIEW_ROLE=$(3) READ_BACK_DATA=$$@ \
-	    $(PNR_CMD) $(FLOW_DIR)/read_back_flat.tcl > $(READ_BACK_DIR)/flat_$(1).log 2>&1 || \
-	    { tail -5 $(READ_BACK_DIR)/flat_$(1).log; exit 1; }
+READ_BACK_VIEW_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v READ_BACK_LEF=$(HANDOFF_DIR)/$(TOP).lef \
+                     READ_BACK_MODE=$(1) READ_BACK_SDC=$(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+                     $(PNR_CMD) $(FLOW_DIR)/read_back_view.tcl
 
-$(READ_BACK_DIR)/view_$(1).txt: $(READ_BACK_DIR)/flat_$(1).tcl $(HANDOFF_DIR)/$(TOP)_$(1).lib \
-                                $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc \
-                                $(FLOW_DIR)/read_back_view.tcl $(READ_BACK_ARCS)
-	READ_BACK_DATA=$$< READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_$(1).lib VIEW_CORNER=$(1) VIEW_LIBS="$(2)" \
-	    READ_BACK_SECTION=$$@ $(READ_BACK_VIEW_CMD) > $(READ_BACK_DIR)/view_$(1).log 2>&1 || \
-	    { tail -5 $(READ_BACK_DIR)/view_$(1).log; exit 1; }
+define read_back_rule
+$(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).tcl: $(call stage_db,final) $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEW_SDC) \
+        $(FLOW_DIR)/read_back_flat.tcl $(READ_BACK_ARCS) | $(READ_BACK_DIR)
+	READ_BACK_DB=$(call stage_db,final) READ_BACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef VIEW_SDC=$(VIEW_SDC_DIR)/$(4).sdc \
+	    VIEW_LIBS="$(2)" VIEW_ROLE=$(3) READ_BACK_INPUTS="$(5)" READ_BACK_OUTPUTS="$(6)" READ_BACK_DATA=$$@ \
+	    $(PNR_CMD) $(FLOW_DIR)/read_back_flat.tcl > $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).log; exit 1; }
+
+$(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).txt: $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).tcl \
+        $(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+        $(HANDOFF_DIR)/$(TOP)_$(4).sdc $(FLOW_DIR)/read_back_view.tcl $(READ_BACK_ARCS)
+	READ_BACK_DATA=$$< READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib VIEW_CORNER=$(1) \
+	    VIEW_LIBS="$(2)" READ_BACK_INPUTS="$(5)" READ_BACK_OUTPUTS="$(6)" READ_BACK_SECTION=$$@ \
+	    $(call READ_BACK_VIEW_CMD,$(4)) > $(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).log 2>&1 || \
+	    { tail -5 $(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).log; exit 1; }
 endef
 
-READ_BACK_VIEW_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v READ_BACK_LEF=$(HANDOFF_DIR)/$(TOP).lef \
-                     READ_BACK_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc $(PNR_CMD) $(FLOW_DIR)/read_back_view.tcl
-
-$(eval $(call read_back_rule,SS,$(SLOW_LIBS),slow))
-$(eval $(call read_back_rule,FF,$(FAST_LIBS),fast))
+$(eval $(call read_back_rule,SS,$(SLOW_LIBS),slow,func,$(READ_BACK_INPUTS),$(READ_BACK_OUTPUTS)))
+$(eval $(call read_back_rule,FF,$(FAST_LIBS),fast,func,$(READ_BACK_INPUTS),$(READ_BACK_OUTPUTS)))
+$(eval $(call read_back_rule,SS,$(SLOW_LIBS),slow,shift,$(READ_BACK_SHIFT_INPUTS),$(READ_BACK_SHIFT_OUTPUTS)))
+$(eval $(call read_back_rule,FF,$(FAST_LIBS),fast,shift,$(READ_BACK_SHIFT_INPUTS),$(READ_BACK_SHIFT_OUTPUTS)))
 
 # ---- each written SDC alone on the routed netlist --------------------------------------------
 READ_BACK_SDC_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(PNR_CMD) $(FLOW_DIR)/read_back_sdc.tcl
@@ -458,7 +469,8 @@ $(READ_BACK_DIR)/scan.txt: $(SCAN_VIEW) $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read
 	    { tail -5 $(READ_BACK_DIR)/scan.log; exit 1; }
 
 # ---- report -------------------------------------------------------------------------------------
-READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt sdc_func.txt sdc_shift.txt scan.txt)
+READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt view_shift_SS.txt view_shift_FF.txt \
+                                                 sdc_func.txt sdc_shift.txt scan.txt)
 
 # Every section ends on its result line; one that does not was cut short.
 $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
@@ -470,10 +482,13 @@ $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
 	mv $@.new $@
 
 # ---- bad inputs -------------------------------------------------------------------------------
-# A LEF with a wrong height and a renamed pin, a view of the wrong corner, an
-# SDC that has lost the budget of one output, two SDCs that read other
-# files, and a chain description with two neighbouring flip-flops of chain 3
-# swapped. Each comparison must report misses on its bad input.
+# A LEF with a wrong height and a renamed pin, a view of the wrong corner, the
+# functional view in place of the shift view, an SDC that has lost the
+# budget of one output, two SDCs that read other files, and a chain
+# description with two neighbouring flip-flops of chain 3 swapped. Each
+# comparison must report misses on its bad input. The wrong corner must miss
+# on its arcs. The functional view has the arcs of the shift view, so it
+# can miss only on its library name.
 BAD_DIR := $(READ_BACK_DIR)/bad
 
 .PHONY: handoff-check
@@ -491,12 +506,21 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	    echo "the LEF read-back did not refuse a wrong outline and pin name"; exit 1; \
 	fi
 	@READ_BACK_DATA=$(READ_BACK_DIR)/flat_SS.tcl READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_FF.lib VIEW_CORNER=FF \
-	    VIEW_LIBS="$(FAST_LIBS)" READ_BACK_SECTION=$(BAD_DIR)/view.txt $(READ_BACK_VIEW_CMD) > $(BAD_DIR)/view.log 2>&1; \
-	if grep -q '^MISS' $(BAD_DIR)/view.txt; then \
-	    grep '^MISS' $(BAD_DIR)/view.txt | head -3; \
+	    VIEW_LIBS="$(FAST_LIBS)" READ_BACK_SECTION=$(BAD_DIR)/view.txt $(call READ_BACK_VIEW_CMD,func) > $(BAD_DIR)/view.log 2>&1; \
+	if grep -q '^MISS: \(ideal\|driven\):' $(BAD_DIR)/view.txt; then \
+	    grep '^MISS: \(ideal\|driven\):' $(BAD_DIR)/view.txt | head -3; \
 	    echo "the view read-back refused the FF view against SS timing, as it must"; \
 	else \
 	    echo "the view read-back did not refuse the FF view against SS timing"; exit 1; \
+	fi
+	@READ_BACK_DATA=$(READ_BACK_DIR)/flat_shift_SS.tcl READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_SS.lib VIEW_CORNER=SS \
+	    VIEW_LIBS="$(SLOW_LIBS)" READ_BACK_INPUTS="$(READ_BACK_SHIFT_INPUTS)" READ_BACK_OUTPUTS="$(READ_BACK_SHIFT_OUTPUTS)" \
+	    READ_BACK_SECTION=$(BAD_DIR)/view_shift.txt $(call READ_BACK_VIEW_CMD,shift) > $(BAD_DIR)/view_shift.log 2>&1; \
+	if grep -q '^MISS' $(BAD_DIR)/view_shift.txt; then \
+	    grep '^MISS' $(BAD_DIR)/view_shift.txt | head -3; \
+	    echo "the shift read-back refused the functional view, as it must"; \
+	else \
+	    echo "the shift read-back did not refuse the functional view"; exit 1; \
 	fi
 	sed '/get_ports {msi_ready}/d' $(HANDOFF_DIR)/$(TOP)_func.sdc > $(BAD_DIR)/$(TOP)_func.sdc
 	@READ_BACK_SDC=$(BAD_DIR)/$(TOP)_func.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc.txt $(READ_BACK_SDC_CMD) > $(BAD_DIR)/sdc.log 2>&1; \

@@ -28,7 +28,7 @@ set ::clock_tree_built 1
 read_sdc [setting VIEW_SDC]
 
 # ---- figures without and with the boundary drivers -----------------------------
-# The second set adds the drivers and loads of the functional constraints.
+# The second set adds the drivers and loads of the constraints.
 set inputs  [setting READ_BACK_INPUTS]
 set outputs [setting READ_BACK_OUTPUTS]
 set derates [timing_derates [file rootname [setting READ_BACK_DATA]]_derates.sdc]

@@ -12,7 +12,9 @@ proc setting {name} {
 }
 
 set corner    [setting VIEW_CORNER]
+set mode      [setting READ_BACK_MODE]
 set top       [setting TOP]
+set view_name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 set directory [file dirname [setting READ_BACK_SECTION]]
 set misses    {}
 proc miss {text} {
@@ -50,7 +52,7 @@ foreach declaration $declarations {
 # ---- view in a small top -----------------------------------------------------
 # The top has the block's ports and one instance of the view, each port
 # wired to the pin of the same name.
-set wrapper $directory/${top}_view_top_$corner.v
+set wrapper $directory/${top}_view_top_$view_name.v
 set channel [open $wrapper w]
 puts $channel "module ${top}_view_top ("
 puts $channel "    [join [lmap declaration $declarations {lindex $declaration 4}] ",\n    "]);"
@@ -74,7 +76,11 @@ read_verilog $wrapper
 link_design ${top}_view_top
 
 # ---- the cell and its pins -------------------------------------------------------
+# The library name states the mode and corner that the view was written
+# for. Nothing else in the view marks the mode, because the timing model
+# holds no clock period, budget or case value of the constraints.
 set cells [get_lib_cells -quiet */$top]
+set library [expr {[llength $cells] == 1 ? [get_name [[lindex $cells 0] liberty_library]] : ""}]
 set view_ports {}
 foreach pin [get_lib_pins -quiet */$top/*] {
     dict set view_ports [get_name $pin] [get_property $pin direction]
@@ -94,13 +100,15 @@ dict for {name direction} $view_ports {
 }
 if {[llength $cells] != 1} {
     miss "[file tail $view_lib] holds [llength $cells] cells named $top"
+} elseif {$library ne "${top}_$view_name"} {
+    miss "[file tail $view_lib] is the library $library, not ${top}_$view_name"
 }
 foreach text $pin_misses {
     miss $text
 }
 
 # ---- the same port budgets around the view -----------------------------------
-# Clocks, budgets, loads and case analysis of the written functional
+# Clocks, budgets, loads and case analysis of the mode's written
 # constraints. A budget there counts from a register inside the block,
 # which the view does not have, so here it counts from the clock pin. The
 # written constraints hold the slow corner's derates, so the design's
@@ -124,7 +132,7 @@ foreach line $flat_derates {
         lappend kept $line
     }
 }
-set top_sdc $directory/${top}_view_top_$corner.sdc
+set top_sdc $directory/${top}_view_top_$view_name.sdc
 set channel [open $top_sdc w]
 puts $channel [join $kept \n]
 close $channel
@@ -180,10 +188,11 @@ proc compare {label view_figure flat_figure slacks} {
     return [list $line $fault]
 }
 
+set mode_text [dict get {func functional shift "scan shift"} $mode]
 set lines {}
-foreach drive {ideal driven} title {
-        "Ports as in the view constraints: ideal input and clock edges"
-        "Ports with the drivers and loads of the functional constraints"} {
+foreach drive {ideal driven} title [list \
+        "Ports as in the view constraints: ideal input and clock edges" \
+        "Ports with the drivers and loads of the $mode_text constraints"] {
     lappend lines $title
     lappend lines ""
     set head [format "%-28s %8s %8s %7s" "arc (ps)" view flat diff]
@@ -215,9 +224,10 @@ foreach drive {ideal driven} title {
 # ---- section ---------------------------------------------------------------------
 set section [setting READ_BACK_SECTION]
 set channel [open $section.new w]
-puts $channel "Timing view [file tail $view_lib] against the routed block at $corner"
+puts $channel "Timing view [file tail $view_lib] against the routed block in $mode_text mode at $corner"
 puts $channel ""
 puts $channel [format "%-28s %s" "cell $top" [expr {[llength $cells] == 1 ? "found" : "missing"}]]
+puts $channel [format "%-28s %s, expected ${top}_$view_name" "library" [expr {$library eq "" ? "none" : $library}]]
 puts $channel [format "%-28s %d of %d netlist ports, %d pin mismatch(es)" "pins" \
     [dict size $view_ports] [dict size $netlist_ports] [llength $pin_misses]]
 foreach text [lrange $pin_misses 0 9] {
@@ -244,6 +254,7 @@ puts $channel [join $lines \n]
 foreach text $misses {
     puts $channel "MISS: $text"
 }
-puts $channel [expr {[llength $misses] ? "RESULT view $corner: [llength $misses] miss(es)" : "RESULT view $corner: pass"}]
+set result "RESULT view [string map {_ " "} $view_name]:"
+puts $channel [expr {[llength $misses] ? "$result [llength $misses] miss(es)" : "$result pass"}]
 close $channel
 file rename -force $section.new $section
