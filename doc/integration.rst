@@ -20,8 +20,11 @@ File                      Contents
 its.gds                   layout with the kit's cell layouts merged; the SRAM
                           macros are empty cells, to be filled by their owner
 its.lef                   abstract: outline, pins, M1 to M9 obstructions
-its_SS.lib                timing view at SS (0.63 V, 100 C)
-its_FF.lib                timing view at FF
+its_SS.lib                timing view of the functional mode at SS (0.63 V,
+                          100 C)
+its_FF.lib                timing view of the functional mode at FF
+its_shift_SS.lib          timing view of the scan shift mode at SS
+its_shift_FF.lib          timing view of the scan shift mode at FF
 its_SS.spef, its_FF.spef  extracted parasitics of each corner
 its.v                     routed netlist
 its_func.sdc              functional constraints as the timer held them
@@ -32,13 +35,23 @@ its_scan_chains.txt       scan chains flop by flop in shift order, with the
                           polarity of each flop (section 7)
 ========================= =====================================================
 
-Each timing view is written in a session that loads only its own corner, so
-the FF view carries fast delays only. The views are written from the
-functional constraints without driving cells, because the timing model
-would otherwise count a driver into every arc. The written constraints are
-flat and stand alone: they source no file. They carry the slow corner's
-derates (late cell derate 1.09 with the aging, 1.14 on the SRAM macros), so
-a session at FF must set the fast corner's own.
+Each timing view is written in a session of its own, which loads only its
+corner and the constraints of its mode, so the FF views carry fast delays
+only. The views are written from the constraints without driving cells,
+because the timing model would otherwise count a driver into every arc. The
+shift views are timed on the parasitics that the functional session of the
+same corner extracted. A timing model holds none of the clock periods, port
+budgets and case values of its constraints, so the shift views carry the
+same arcs as the functional views and differ from them only in the library
+name (its_shift_SS, its_shift_FF). The scan shift timing of a chip top
+therefore comes from ``its_shift.sdc`` applied with the shift views. Like
+the functional views, they keep setup and hold arcs at the functional
+inputs, which in shift mode reach only data pins that scan_en deselects.
+
+The written constraints are flat and stand alone: they source no file.
+They carry the slow corner's derates (late cell derate 1.09 with the aging,
+1.14 on the SRAM macros), so a session at FF must set the fast corner's
+own.
 
 ``make handoff-check`` reads every view back and compares it with the routed
 layout (section 8).
@@ -199,18 +212,64 @@ the closing space that escape the names there.
 
 ``make handoff-check`` compares each view with the routed layout. The LEF's
 outline equals the die, and its 679 pins equal the pin order file in name,
-edge, order, layer and shape. Both timing views are read by the timer, and
-the cell holds every port of the netlist. For one input and one output of
-each interface and for both clocks, the view's arcs are compared with flat
-timing of the routed block at the same corner. They agree within 0.4 ps,
-except the late clock-to-output arcs at SS, which the view gives up to 1.8
-ps later, because a top derates the whole arc as cells (1.09) where the
-block derates its wires as nets (1.05). Both written constraint files read
-alone on the routed netlist with no message and no unconstrained endpoint.
-The scan chains are traced again in the routed netlist, from each scan
-output back to its scan input, and must match the chain description in
-number, clock, ports and length, with the same flops in the same order and
-the same polarities.
+edge, order, layer and shape. All four timing views are read by the timer,
+each library must be named for its mode and corner, and the cell holds
+every port of the netlist. For one input and one output of each interface
+and for both clocks, the arcs of the functional views are compared with
+flat timing of the routed block in functional mode at the same corner.
+They agree within 0.4 ps, except the late clock-to-output arcs at SS, which
+the view gives up to 1.8 ps later, because a top derates the whole arc as
+cells (1.09) where the block derates its wires as nets (1.05).
+
+The shift views are compared in the same way with flat timing of the
+routed block in shift mode, and the top that holds a shift view takes the
+budgets of ``its_shift.sdc``. The compared arcs are the setup and hold of
+scan_in[0] (clk) and scan_in[15] (pclk), the clock-to-output delays of
+scan_out[0] and scan_out[15], and one output of each interface, which
+toggles as its register shifts. The functional inputs are not compared,
+because scan_en deselects the data pins that they reach. The table below
+gives each difference, view less flat, as ``make handoff-check`` measured
+it on the release 1.1 layout, with ideal edges and with the drivers and
+loads of the constraints. The tolerance is 3 ps.
+
+======================================= ======= ======= ======= =======
+Arc (difference in ps)                  SS      SS      FF      FF
+                                        ideal   driven  ideal   driven
+======================================= ======= ======= ======= =======
+scan_in[0] setup                        0.0     -0.3    0.0     -0.1
+scan_in[0] hold                         0.0     +0.2    0.0     +0.1
+scan_in[15] setup                       0.0     0.0     0.0     -0.1
+scan_in[15] hold                        0.0     +0.1    0.0     +0.1
+scan_out[0] latest                      +1.8    +1.8    +0.1    +0.1
+scan_out[0] earliest                    -0.1    -0.1    0.0     0.0
+scan_out[15] latest                     +0.3    +0.6    +0.1    +0.2
+scan_out[15] earliest                   -0.1    +0.1    0.0     +0.1
+msi_ready latest                        +1.1    +1.1    +0.2    +0.3
+msi_ready earliest                      0.0     0.0     -0.1    0.0
+axi_araddr[47] latest                   +1.1    +1.1    +0.2    +0.2
+axi_araddr[47] earliest                 0.0     0.0     -0.1    0.0
+redist_msg_data[0] latest               +1.0    +1.0    +0.2    +0.3
+redist_msg_data[0] earliest             0.0     0.0     -0.1    0.0
+apb_prdata[0] latest                    +0.4    +0.6    +0.1    +0.3
+apb_prdata[0] earliest                  -0.1    +0.1    0.0     +0.1
+clk insertion, earliest                 0.0     0.0     0.0     0.0
+clk insertion, latest                   0.0     +0.3    0.0     +0.2
+clk minimum period                      0.0     0.0     0.0     0.0
+pclk insertion, earliest                0.0     -0.1    0.0     0.0
+pclk insertion, latest                  0.0     +0.5    0.0     +0.3
+pclk minimum period                     +0.1    +0.1    0.0     0.0
+======================================= ======= ======= ======= =======
+
+The late clock-to-output arcs at SS are again the largest, for the reason
+given above. Because the two modes give the same arcs, a functional view
+given in place of a shift view agrees on every compared arc as well, and
+the read-back refuses it by its library name alone.
+
+Both written constraint files read alone on the routed netlist with no
+message and no unconstrained endpoint. The scan chains are traced again in
+the routed netlist, from each scan output back to its scan input, and must
+match the chain description in number, clock, ports and length, with the
+same flops in the same order and the same polarities.
 
 9 Estimates and what was not checked
 ====================================
@@ -223,5 +282,3 @@ the same polarities.
   measurement, and the IR-drop figures rest on it.
 - The SRAM cells in the GDS are empty. The sign-off DRC and LVS checks ran
   on this GDS with those cells empty, so nothing inside a macro was checked.
-- No timing view of the shift mode is written. Chip-level scan timing must
-  use the routed netlist, its SPEF and ``its_shift.sdc``.
