@@ -33,6 +33,8 @@ its.pins                  pin order on each edge
 its_clock_trunk.txt       clock trunk wire by layer
 its_scan_chains.txt       scan chains flop by flop in shift order, with the
                           polarity of each flop (section 7)
+its_spares.txt            spare cells with cell, location, orientation and
+                          cluster (section 8)
 ========================= =====================================================
 
 Each timing view is written in a session of its own, which loads only its
@@ -54,7 +56,7 @@ They carry the slow corner's derates (late cell derate 1.09 with the aging,
 own.
 
 ``make handoff-check`` reads every view back and compares it with the routed
-layout (section 8).
+layout (section 9).
 
 2 Outline and pins
 ==================
@@ -207,7 +209,45 @@ reaches scan_out inverted if out_polarity is 1.
 Instances are named as in the routed netlist, but without the backslash and
 the closing space that escape the names there.
 
-8 Read-back of the views
+8 Spare cells
+=============
+
+The block carries 30 clusters of spare cells for fixes made in metal only,
+570 cells in all. Each cluster holds the cells below, tied low through its
+own tie cell, with every output open. ``its_spares.txt`` lists every spare
+with its cell, location, orientation and cluster.
+
+============ ====== ============ ====== ============ ======
+Cell         Count  Cell         Count  Cell         Count
+============ ====== ============ ====== ============ ======
+INVx1        2      NOR2x1       4      XOR2x2       5
+BUFx2        1      AO21x1       1      SDFHx1       1
+NAND2x1      3      OA21x2       1      TIELOx1      1
+============ ====== ============ ====== ============ ======
+
+All spares are LVT (suffix ``_ASAP7_75t_L``) and carry the prefix
+``spare_`` and their cluster's number (``spare_07_XOR2x2_3``). The
+clusters lie on a lattice of about 38 x 33 um over the standard-cell area,
+with one more between them over the executor, the table walker, the
+tracker and the register file. None lies within 2 um of a macro or of a
+pin channel in front of macro pins, within 4 um of the core edge, or in the
+channel of the clock trunk north of the clk pin. No functional cell is more
+than 33 um from a spare of each kind, or 64 um in the pin channels of the
+north macro row.
+
+The spare flops are scan flops on leaves of the clk tree, with their data,
+scan input and scan enable tied low, and they are on no scan chain. Spares
+and tie cells are dont_touch in the database. They draw leakage only, and
+the spare flops their clock pin power.
+
+A fix in metal only may change V1 to V6 and M2 to M7: it cuts a spare's
+inputs off the tie net, wires the spares in and reroutes the nets it
+touches. The cell layouts with M1, the clock trunk wires on M5 to M7, and
+the power grid on M8 and M9 with V7 and V8 stay as they are. Such a fix
+changes the routed netlist, the SPEF and the timing views, which are then
+handed over again, and leaves the LEF and the pin order as they are.
+
+9 Read-back of the views
 ========================
 
 ``make handoff-check`` compares each view with the routed layout. The LEF's
@@ -269,10 +309,13 @@ Both written constraint files read alone on the routed netlist with no
 message and no unconstrained endpoint. The scan chains are traced again in
 the routed netlist, from each scan output back to its scan input, and must
 match the chain description in number, clock, ports and length, with the
-same flops in the same order and the same polarities.
+same flops in the same order and the same polarities. The spare list is
+read against the routed layout: every spare of the layout is listed once,
+with its cell, location, orientation and cluster, and nothing else is
+listed.
 
-9 Estimates and what was not checked
-====================================
+10 Estimates and what was not checked
+=====================================
 
 - The SRAM macros have typical views only. Every arc through a macro is an
   estimate, derated by 10% at both corners and by the 4% aging on top at

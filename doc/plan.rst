@@ -513,21 +513,23 @@ of the block gives 29,060 standard cells.
 -----------------
 
 The layout adds buffers at each stage. The table below counts the standard
-cells of each stage's database without taps, row ends and fill, in run r18
-(the layout of release 1.1, run whole6), with those of release 1.0 (run
-whole3) beside them.
+cells of each stage's database without taps, row ends and fill, in run r20
+(the layout of release 1.2), run r18 (release 1.1, run whole6) and run
+whole3 (release 1.0).
 
-===================== ======== ======== ===============================================
-Stage                 1.0      1.1      Added in 1.1
-===================== ======== ======== ===============================================
-synthesis             29,060   29,060
-placement and repair  34,021   32,510   3,734 slew and load buffers, 173 setup
-                                        buffers, 64 behind tie cells, gates rebuilt
-clock tree            38,492   34,112   341 clock buffers, about 600 port buffers,
-                                        216 slew, 127 setup and 713 hold buffers
-global route          39,052   34,504   340 hold and 52 slew buffers
-routed, after the ECO 39,098   34,505   1 hold buffer
-===================== ======== ======== ===============================================
+===================== ======== ======== ======== ==========================================
+Stage                 1.0      1.1      1.2      Added in 1.1, or in 1.2 where marked
+===================== ======== ======== ======== ==========================================
+synthesis             29,060   29,060   29,060
+spare clusters                          29,614   570 spare and tie cells (1.2), after 16
+                                                 constant drivers of the scan outputs went
+placement and repair  34,021   32,510   33,072   3,734 slew and load buffers, 173 setup
+                                                 buffers, 64 behind tie cells, gates rebuilt
+clock tree            38,492   34,112   34,799   341 clock buffers, about 600 port buffers,
+                                                 216 slew, 127 setup and 713 hold buffers
+global route          39,052   34,504   35,047   340 hold and 52 slew buffers
+routed, after the ECO 39,098   34,505   35,050   1 hold buffer
+===================== ======== ======== ======== ==========================================
 
 In release 1.0 the placer's own repair passes kept 5,206 buffers and
 inverters, made on wires estimated while the cells were still spreading, and

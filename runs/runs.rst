@@ -41,4 +41,7 @@ r18 (buffers1.rst)               ECO          +202.4    0        +5.1      0    
 whole5 (whole6.rst)              stopped      n/a       n/a      n/a       0         0      19,782    34,473  4625741
 whole6 (whole6.rst)              sign-off     +208.0    0        +5.7      0         0      19,782    34,505  a31862a
 rel2 (whole6.rst)                release      +208.0    0        +5.7      0         0      19,782    34,505  a31862a
+r19 (spares1.rst)                placement    +234.1    0        n/a       n/a       n/a    19,782    33,072  work tree
+r20 (spares1.rst)                ECO          +165.1    0        +6.8      0         0      19,782    35,050  2623add
+whole7 (whole8.rst)              sign-off     +169.5    0        +6.0      0         0      19,782    35,050  b76c19f
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
