@@ -747,6 +747,14 @@ picture-routed: $(FINAL_DEF)
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(ROUTED_PICTURE) $(PICTURE_CMD) $(FLOW_DIR)/picture_routed.tcl
 
+# ---- picture of the spare clusters -------------------------------------------------------
+SPARES_PICTURE ?= doc/figures/its_spares.png
+
+.PHONY: picture-spares
+picture-spares: $(FINAL_DEF)
+	mkdir -p $(dir $(SPARES_PICTURE))
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(SPARES_PICTURE) $(PICTURE_CMD) $(FLOW_DIR)/picture_spares.tcl
+
 # ============================================================================
 # Sign-off from a clean checkout
 # ============================================================================
