@@ -4,8 +4,8 @@ ITS command processor: integration
 
 The block ``its`` is handed to chip integration as a hard macro with its own
 timing views. It is flat, with nine SRAM macros inside, and is placed once in
-each I/O quadrant. The figures below are from the release run of release 1.1
-(run whole6 in runs/whole6.rst), which rebuilt the layout from a clean clone
+each I/O quadrant. The figures below are from the release run of release 1.2
+(run whole8 in runs/whole8.rst), which rebuilt the layout from a clean clone
 and signed it off.
 
 1 Views
@@ -85,7 +85,7 @@ for each net, running north to south over the whole die. Signals use M1 to
 M7 only, and M8 and M9 carry power. A chip grid on M9 or above must connect
 to every strap.
 
-At the workload's activity the block draws 36.9 mW at TT, 33.1 mW of it in
+At the workload's activity the block draws 37.1 mW at TT, 33.1 mW of it in
 the macros at the figures that the specification gives for them. Its own
 static drop is 1.49% on VDD and 1.00% on VSS with every strap fed. The drops
 of the block and the chip grid add, so the chip grid above the block must
@@ -94,27 +94,28 @@ keep its own drop within 1.5% of VDD, the rest of the 3% limit.
 4 Clocks
 ========
 
-clk (1.111 ns) enters at the south centre. Its tree reaches 7,014 sinks, the
-nine macro clock pins included. Every clock net above the leaf buffers runs
-on M5 to M7, apart from the short pieces that reach a pin. u_cmd_buf and
+clk (1.111 ns) enters at the south centre. Its tree reaches 7,044 sinks, the
+nine macro clock pins and the 30 spare flops included. Every clock net above
+the leaf buffers runs on M5 to M7, apart from the short pieces that reach a
+pin. u_cmd_buf and
 u_replay_buf are clocked about 45 ps earlier than the mean of the
 registers, and are the earliest sinks.
 
 =================================== ==========================
 Figure at SS                        Value
 =================================== ==========================
-insertion delay, latest sink        238 ps
-mean insertion delay                207 ps
-skew over all sinks, macros in      57 ps
-clock trunk on M5 / M6 / M7         370 / 1,400 / 982 um
+insertion delay, latest sink        243 ps
+mean insertion delay                216 ps
+skew over all sinks, macros in      53 ps
+clock trunk on M5 / M6 / M7         577 / 1,607 / 1,053 um
 =================================== ==========================
 
 The mesh node's port registers are balanced to the block's mean insertion
 delay, which the limit of 350 ps bounds. The timing views give the clock
-path from the clk pin to the registers (145 to 211 ps at SS and 88 to 125
+path from the clk pin to the registers (155 to 216 ps at SS and 90 to 131
 ps at FF, without derates, the earliest at the two macros), so a chip top
 that reads them sees the same arrival. pclk (10 ns) enters on the west edge
-and has a small tree of its own (53 to 59 ps at SS). The two clocks are asynchronous.
+and has a small tree of its own (52 to 57 ps at SS). The two clocks are asynchronous.
 
 5 Port timing
 =============
@@ -257,8 +258,8 @@ each library must be named for its mode and corner, and the cell holds
 every port of the netlist. For one input and one output of each interface
 and for both clocks, the arcs of the functional views are compared with
 flat timing of the routed block in functional mode at the same corner.
-They agree within 0.4 ps, except the late clock-to-output arcs at SS, which
-the view gives up to 1.8 ps later, because a top derates the whole arc as
+They agree within 0.6 ps, except the late clock-to-output arcs at SS, which
+the view gives up to 2.0 ps later, because a top derates the whole arc as
 cells (1.09) where the block derates its wires as nets (1.05).
 
 The shift views are compared in the same way with flat timing of the
@@ -269,36 +270,37 @@ scan_out[0] and scan_out[15], and one output of each interface, which
 toggles as its register shifts. The functional inputs are not compared,
 because scan_en deselects the data pins that they reach. The table below
 gives each difference, view less flat, as ``make handoff-check`` measured
-it on the release 1.1 layout, with ideal edges and with the drivers and
+it on the release 1.2 layout, with ideal edges and with the drivers and
 loads of the constraints. The tolerance is 3 ps.
 
 ======================================= ======= ======= ======= =======
 Arc (difference in ps)                  SS      SS      FF      FF
                                         ideal   driven  ideal   driven
 ======================================= ======= ======= ======= =======
-scan_in[0] setup                        0.0     -0.3    0.0     -0.1
-scan_in[0] hold                         0.0     +0.2    0.0     +0.1
-scan_in[15] setup                       0.0     0.0     0.0     -0.1
-scan_in[15] hold                        0.0     +0.1    0.0     +0.1
-scan_out[0] latest                      +1.8    +1.8    +0.1    +0.1
+scan_in[0] setup                        0.0     -0.1    0.0     -0.1
+scan_in[0] hold                         0.0     +0.1    0.0     +0.1
+scan_in[15] setup                       0.0     -0.1    0.0     -0.1
+scan_in[15] hold                        0.0     +0.2    0.0     +0.2
+scan_out[0] latest                      +2.0    +2.0    +0.2    +0.3
 scan_out[0] earliest                    -0.1    -0.1    0.0     0.0
-scan_out[15] latest                     +0.3    +0.6    +0.1    +0.2
-scan_out[15] earliest                   -0.1    +0.1    0.0     +0.1
-msi_ready latest                        +1.1    +1.1    +0.2    +0.3
-msi_ready earliest                      0.0     0.0     -0.1    0.0
+scan_out[15] latest                     +0.2    +0.5    +0.1    +0.3
+scan_out[15] earliest                   -0.1    +0.1    0.0     +0.2
+msi_ready latest                        +1.3    +1.3    0.0     +0.1
+msi_ready earliest                      0.0     0.0     0.0     +0.1
 axi_araddr[47] latest                   +1.1    +1.1    +0.2    +0.2
 axi_araddr[47] earliest                 0.0     0.0     -0.1    0.0
-redist_msg_data[0] latest               +1.0    +1.0    +0.2    +0.3
-redist_msg_data[0] earliest             0.0     0.0     -0.1    0.0
-apb_prdata[0] latest                    +0.4    +0.6    +0.1    +0.3
-apb_prdata[0] earliest                  -0.1    +0.1    0.0     +0.1
+redist_msg_data[0] latest               +1.2    +1.2    0.0     +0.1
+redist_msg_data[0] earliest             0.0     0.0     0.0     +0.1
+apb_prdata[0] latest                    +0.3    +0.6    +0.1    +0.3
+apb_prdata[0] earliest                  -0.1    +0.1    0.0     +0.2
 clk insertion, earliest                 0.0     0.0     0.0     0.0
 clk insertion, latest                   0.0     +0.3    0.0     +0.2
 clk minimum period                      0.0     0.0     0.0     0.0
 pclk insertion, earliest                0.0     -0.1    0.0     0.0
-pclk insertion, latest                  0.0     +0.5    0.0     +0.3
+pclk insertion, latest                  0.0     +0.6    0.0     +0.4
 pclk minimum period                     +0.1    +0.1    0.0     0.0
 ======================================= ======= ======= ======= =======
+
 
 The late clock-to-output arcs at SS are again the largest, for the reason
 given above. Because the two modes give the same arcs, a functional view

@@ -618,7 +618,8 @@ A fix joins a path of its unit, so a spare is useful only as far from the
 logic as that path's setup slack allows. The worst setup slack at SS with
 aging over the paths into and out of the registers of the executor, the
 walker, the tracker and the register file is 202 ps on the layout of
-release 1.1 (flow timing on its extracted parasitics). A fix of three gate
+release 1.1 and 200 ps on that of release 1.2 (flow timing on their
+extracted parasitics). A fix of three gate
 levels costs about 80 ps there (about 25 ps a gate at SS, times the late
 derate of 1.09), and 20 ps is kept as the margin of the clock tree stage.
 That leaves 102 ps for the wire from the logic out to the cluster and back.
@@ -653,10 +654,14 @@ clk pin, where the root buffer and the first trunk wire stand. A site that
 falls there moves to the nearest free point within 10 um, or is dropped.
 Sites closer than 10 um to a kept one are dropped.
 
-On the layout of release 1.1 this gives 30 clusters, 14 base and 16 dense:
+On the layout of release 1.2 this gives 30 clusters, 14 base and 16 dense:
 540 spare cells and 30 tie cells, 570 cells in all, or 1.6% of the placed
-cells. The largest distances measured on the routed design are given in
-section 15 for each release.
+cells. On its routed design no functional cell lies farther than 32.5 um
+from a spare of each type, or 63.6 um in the north macro row (run whole8).
+The input ports of the MSI requests and of the message queue's ready have
+the least slack of release 1.2, 168 ps, which by the same sum reaches 32
+um; the flops at the ends of the two worst such paths lie 14 um from a
+cluster.
 
 13.4 How the spares sit
 -----------------------
@@ -730,4 +735,8 @@ Release Commit   Sign-off runs
                  same rebuild; layout only: scan chains by clock gate and
                  leaf buffer, derived repair margins, earlier clock on
                  u_cmd_buf and u_replay_buf
+1.2     3b3b87f  whole8 (``make signoff``) and rel3 (release bars) on the
+                 same rebuild; layout and hand-off only: 30 spare clusters
+                 (section 13), timing views of the scan shift mode, spare
+                 list
 ======= ======== ============================================================

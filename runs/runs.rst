@@ -9,7 +9,7 @@ row ends. A record of each run is in the file named in the first column.
 Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
 marks a run of changes that were committed only after it.
 
-The figures of the last recorded whole sign-off run (whole6, release 1.1)
+The figures of the last recorded whole sign-off run (whole8, release 1.2)
 are in runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
 given ``SIGNOFF_RECORD=--record``.
 
@@ -44,4 +44,6 @@ rel2 (whole6.rst)                release      +208.0    0        +5.7      0    
 r19 (spares1.rst)                placement    +234.1    0        n/a       n/a       n/a    19,782    33,072  work tree
 r20 (spares1.rst)                ECO          +165.1    0        +6.8      0         0      19,782    35,050  2623add
 whole7 (whole8.rst)              sign-off     +169.5    0        +6.0      0         0      19,782    35,050  b76c19f
+whole8 (whole8.rst)              sign-off     +169.5    0        +6.0      0         0      19,782    35,050  3b3b87f
+rel3 (whole8.rst)                release      +169.5    0        +6.0      0         0      19,782    35,050  3b3b87f
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

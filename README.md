@@ -9,33 +9,32 @@ and FF timing views, pin order and a clock-trunk report.
 
 <img src="doc/figures/its_routed.png" alt="routed design" width="480">
 
-Status: release 1.1 is commit a31862a, and the block is signed off at it.
+Status: release 1.2 is commit 3b3b87f, and the block is signed off at it.
 `make signoff` from a clean clone of that commit gave SIGNOFF PASS (run
-whole6, `runs/whole6.rst`), `signoff run signoff/its.toml --release` on the
-same rebuild gave SIGNOFF PASS (run rel2), every own check passed, and
-nothing is pending. Release 1.1 changes only the layout of release 1.0
-(commit 445fce1, runs whole4 and rel1): the scan chains are stitched by
-clock gate and leaf buffer, the repair margins follow their derivation, and
-two macros take an earlier clock, which removed 3,462 of the 4,516 hold
-buffers (`runs/causes1.rst`, `runs/buffers1.rst`). The RTL is frozen at
-commit c60622e.
+whole8, `runs/whole8.rst`), `signoff run signoff/its.toml --release` on the
+same rebuild gave SIGNOFF PASS (run rel3), every own check passed, and
+nothing is pending. Release 1.2 changes only the layout and the hand-off of
+release 1.1 (commit a31862a, runs whole6 and rel2): it adds 30 clusters of
+spare gates and flops for fixes in metal only (`doc/plan.rst`, section 13)
+and timing views of the scan shift mode. The RTL is frozen at commit
+c60622e.
 
 ## Targets and results
 
-Every figure comes from run whole6, a clean rebuild and whole sign-off of
-commit a31862a (release 1.1), unless its row names another run. Figures
+Every figure comes from run whole8, a clean rebuild and whole sign-off of
+commit 3b3b87f (release 1.2), unless its row names another run. Figures
 marked as estimates rest on the typical-only SRAM views.
 
 | Target | Limit | Measured | Checked by |
 |---|---|---|---|
-| SS setup, routed, with aging (func) | WNS at least 0 | +208.0 ps (TT +293.6, FF +329.7) | sign-off |
-| hold, routed (func and shift, FF) | at least 0 | +5.7 ps (SS +8.9, TT +10.1) | sign-off |
-| setup in shift mode (SS) | at least 0 | +276.3 ps | sign-off |
-| clk insertion delay at SS | at most 350 ps | 237.8 ps | own check |
-| clk skew at SS, macros included | at most 80 ps | 57.3 ps | own check |
-| clock slew | at most 60 ps | 50.9 ps at SS (flow report), 34.6 ps at TT | sign-off, flow |
-| data slew at SS | at most 100 ps | 79.9 ps | sign-off |
-| clock trunk below M5 | none | none (M5/M6/M7: 370/1,400/982 um) | own check |
+| SS setup, routed, with aging (func) | WNS at least 0 | +169.5 ps (TT +267.6, FF +309.6); +208.0 in release 1.1 | sign-off |
+| hold, routed (func and shift, FF) | at least 0 | +6.0 ps (SS +20.5, TT +11.8) | sign-off |
+| setup in shift mode (SS) | at least 0 | +254.0 ps | sign-off |
+| clk insertion delay at SS | at most 350 ps | 243.2 ps | own check |
+| clk skew at SS, macros included | at most 80 ps | 53.1 ps | own check |
+| clock slew | at most 60 ps | 47.2 ps at SS (flow report), 34.4 ps at TT | sign-off, flow |
+| data slew at SS | at most 100 ps | 83.8 ps | sign-off |
+| clock trunk below M5 | none | none (M5/M6/M7: 577/1,607/1,053 um) | own check |
 | router and DRC violations | 0 | 0 | sign-off |
 | static IR drop | at most 3% per rail | 1.49% VDD, 1.00% VSS (estimate) | sign-off |
 | hit throughput (acknowledgments at 60 cycles) | 100 per 100 cycles | 100 | sign-off (bench) |
@@ -43,30 +42,47 @@ marked as estimates rest on the typical-only SRAM views.
 | die area | at most 20,915 um2 | 20,914 um2 (177.12 x 118.08 um) | sign-off (goal) |
 | utilization at the floorplan | 53% | 52.99% | own check |
 | outline | 1.5:1, long edges north and south | 1.5:1, long edges north and south | own check |
-| placed standard cells | first estimate about 50,000; planned about 35,000, within 10% | 34,505 (39,098 in release 1.0) | own check |
-| cells | at most 80,000 | 34,505 placed, 29,060 synthesized | sign-off |
-| hold buffers | at most 1,500 | 1,054 (4,516 in release 1.0) | `make hold-buffers` |
-| hold buffers on scan links | at most 300 | 61 (3,153 in release 1.0) | `make hold-buffers` |
-| SLVT share | at most 32% | 0.9% | own check |
-| scan chains | 16 (15 clk, 1 pclk) | 16, flushed in simulation, order handed over | own check |
+| placed standard cells | first estimate about 50,000; planned about 35,600, within 10% | 35,050 (34,505 in release 1.1) | own check |
+| cells | at most 80,000 | 35,050 placed, 29,060 synthesized | sign-off |
+| hold buffers | at most 1,500 | 880 (1,054 in release 1.1) | `make hold-buffers` |
+| hold buffers on scan links | at most 300 | 48 (61 in release 1.1) | `make hold-buffers` |
+| spare cells | the derived count and mix (plan, section 13) | 30 clusters of 17 spare gates, 1 spare flop and 1 tie cell: 570 cells | own check |
+| distance to the nearest spare of each type | at most 45 um (80 um in the north macro row) | 32.5 um (63.6 um) | own check |
+| SLVT share | at most 32% | 0.6% | own check |
+| scan chains | 16 (15 clk, 1 pclk) | 16, flushed in simulation, order handed over; no spare on a chain | own check |
 | routed netlist against the RTL, scan_en at 0 | equivalent | equivalent | sign-off, own check |
 | lines and branches covered | 90% | 97.9%, 96.5% | sign-off |
 | mutants caught | 85% of all, 70% of control | 93.3% (28 of 30), 100% (20 of 20) | sign-off |
-| hand-off views read back | every view | LEF, SS and FF views, both SDCs, scan chains agree | own check |
+| timing views of scan shift | SS and FF, read back within 3 ps | `its_shift_SS.lib`, `its_shift_FF.lib`, within 2.0 ps of flat timing | own check |
+| hand-off views read back | every view | LEF, SS and FF views of both modes, both SDCs, scan chains and spare list agree | own check |
+| power at the workload, TT | recorded | 37.07 mW (36.92 in release 1.1) | sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the review table with every
 finding covered, the protocol models (`make model`), the RTL (frozen), the
-testbench, the constraints for both modes, the flow to GDS, the hand-off
-views and their read-back, and the whole sign-off of releases 1.0 and 1.1.
+testbench, the constraints for both modes, the flow to GDS with the spare
+clusters, the hand-off views with the timing views of both modes and their
+read-back, and the whole sign-off of releases 1.0, 1.1 and 1.2.
 
 Open, none of which stands in the pending list:
+- Setup at SS fell from +208.0 to +169.5 ps with the spares. The worst
+  paths are two input-port paths of release 1.1's five worst, the MSI event
+  ID into the range flag and the message queue's ready into its head: the
+  repair, which finds no setup violation at any stage, took other choices
+  on them once legal placement had made room for the clusters
+  (`runs/spares1.rst`). The executor, walker, tracker and register file
+  keep 200 ps, on which the spares' reach rests.
+- The shift-mode timing views carry the same arcs as the functional views,
+  because a timing model keeps no case value, period or budget, so the
+  shift mode reaches a chip top only through `its_shift.sdc`. The read-back
+  refuses a functional view in place of a shift view by its library name
+  alone (`doc/integration.rst`, section 9).
 - Two of sign-off's 30 mutants survive, both invisible under the
   specification: a command bit that every command ignores, and a re-read of
   the collection macro during a stall, which returns the word it already
   shows (`runs/whole4.rst`).
-- About 600 of the 1,054 hold buffers sit behind input ports, mostly on
+- 490 of the 880 hold buffers sit behind input ports, 403 of them on
   axi_rdata: the port budgets count from the mean clock arrival with a
   least input delay of 0, and only an earlier clock on those registers
   would remove them (`runs/causes1.rst`). The kit's delay cells, which the
@@ -76,8 +92,7 @@ Open, none of which stands in the pending list:
   estimates were up to 10.7 and 5.5 ps optimistic over the few endpoints
   they repaired, and the ECO on extracted parasitics covers the rest
   (`runs/whole6.rst`, section 7).
-- CI takes about 32 minutes (32 in a run of `.ci/run` from a clean clone
-  of c3728c8 with an empty HOME), over the 20-minute aim, because sign-off's
+- CI takes about 32 minutes, over the 20-minute aim, because sign-off's
   mutant check compiles the mutated design for about 30 minutes.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
@@ -86,8 +101,10 @@ Open, none of which stands in the pending list:
   one-cycle window found by a sweep, and stop reaching it if pipeline depths
   change.
 - The timing views carry no path exception, so the reset inputs' bounds and
-  any budget reference pin stay in `its_func.sdc`; no shift-mode timing view
-  is written (`doc/integration.rst`).
+  any budget reference pin stay in `its_func.sdc` (`doc/integration.rst`).
+- The spare clusters' tie nets hold 36 inputs each, which the repair
+  reports and leaves (`tools/README.rst`); no metal-only fix has yet been
+  made with the spares.
 
 ## Using the repository
 
@@ -95,14 +112,15 @@ Test command: `make ci`
 
 `make ci` runs sign-off's checks of the RTL and testbench with coverage and
 mutants, the project's own mutants, the flow through placement with the
-equivalence proof of the placed netlist, sign-off's early checks and the
-floorplan check. It needs about 32 minutes and 27 GB.
+equivalence proof of the placed netlist, sign-off's early checks, the
+floorplan check and the spare check. It needs about 32 minutes and 27 GB.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
 | `make bench` | the testbench's twelve runs on the RTL | 5 minutes on 4 threads, mostly the build |
 | `make handoff` | synthesis, layout to GDS and every hand-off view, into `build/its/handoff/` | 10 minutes |
-| `make handoff-check` | reads every view back against the routed layout | 1 minute after `handoff` |
+| `make handoff-check` | reads every view back against the routed layout | 1.5 minutes after `handoff` |
+| `make check-spares` | the spare clusters of the placed design against the plan, with two bad copies | 20 seconds after `place` |
 | `make signoff` | clones the committed design, rebuilds it, runs the sign-off command and the own checks | about 46 minutes, 27 GB |
 | `make unit-sizes` | synthesized cells of each unit, for the size plan | 1 minute |
 | `make hold-buffers` | the routed design's hold buffers by the pins they reach | 1 minute after `handoff` |
@@ -118,7 +136,8 @@ Everything is built under `build/`.
 - `doc/interface.rst`: ports, registers and behaviour (the specification).
 - `doc/plan.rst`: the design plan, with the floorplan, clocking, power grid,
   budgets, sizing, the RTL freeze and the releases.
-- `doc/integration.rst`: notes for chip integration on the hand-off views.
+- `doc/integration.rst`: notes for chip integration on the hand-off views,
+  with the spare cells; `doc/figures/its_spares.png` shows the clusters.
 - `doc/design_review.rst`: review findings and the test or run for each.
 - `model/README.rst`: the Murphi models.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided
