@@ -92,8 +92,9 @@ Open, none of which stands in the pending list:
   estimates were up to 10.7 and 5.5 ps optimistic over the few endpoints
   they repaired, and the ECO on extracted parasitics covers the rest
   (`runs/whole6.rst`, section 7).
-- CI takes about 32 minutes, over the 20-minute aim, because sign-off's
-  mutant check compiles the mutated design for about 30 minutes.
+- CI takes about 37 minutes (a run of `.ci/run` from a clean clone of
+  89e64df with an empty HOME), over the 20-minute aim, because sign-off's
+  mutant check compiles and runs the mutated design for most of it.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
   command's start is not visible at the ports to the cycle. Two tests
@@ -113,7 +114,7 @@ Test command: `make ci`
 `make ci` runs sign-off's checks of the RTL and testbench with coverage and
 mutants, the project's own mutants, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks, the
-floorplan check and the spare check. It needs about 32 minutes and 27 GB.
+floorplan check and the spare check. It needs about 37 minutes and 27 GB.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
