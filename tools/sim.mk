@@ -5,7 +5,8 @@
 SIM_DIR     := $(BUILD)/sim
 SIM_THREADS := 4
 SIM_SEED    ?= 1
-SIM_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+SIM_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SIM_MACROS  := $(wildcard models/fakeram*.sv)
 SIM_RUN      = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
                --seed $(SIM_SEED) --timescale 1ns/1ps
