@@ -211,6 +211,8 @@ MAPTI, MOVI, DISCARD, INV   every ITE in the translation-cache set of its Device
 INVALL                      every cached DTE and ITE
 =========================== ============================================================
 
+A MAPTI refused for its INTID removes no entry (section 7.3).
+
 Two devices whose DeviceIDs share a device-cache set therefore both stay
 cached as long as no third device of that set is filled and no command above
 removes them. Until then a request of either device for a cached translation,
@@ -361,8 +363,8 @@ waiting in the replay buffer while the command ran.
 Command   Code   Effect
 ========= ====== ======================================================================================
 MAPD      0x08   Writes the DTE of DeviceID with V, SIZE and ITT. Removes every cached translation.
-MAPTI     0x0A   Needs a valid DTE and EventID below its ITT size. Writes the ITE with V = 1, INTID and
-                 ICID.
+MAPTI     0x0A   Needs an INTID of 8192 or above, a valid DTE and EventID below its ITT size. Writes
+                 the ITE with V = 1, INTID and ICID.
 MAPC      0x09   Maps ICID to TARGET when V is 1, or unmaps it when V is 0.
 INV       0x0C   Removes any cached translation of DeviceID and EventID.
 INVALL    0x0D   Removes every cached device and translation entry. Collections are not affected.
@@ -384,8 +386,12 @@ SYNC      0x05   Completes when no message to TARGET formed before its completio
 
 While a command executes, no MSI starts translation. A command that fails a
 check has no effect on the tables, is recorded in the error record with the
-command flag and its opcode, and completes. A SIZE above 15 in MAPD fails with
-COMMAND_OPERAND. A missing DTE, an EventID out of range, a missing ITE and an
+command flag and its opcode, and completes. A SIZE above 15 in MAPD and an
+INTID below 8192 in MAPTI fail with COMMAND_OPERAND, because INTIDs below 8192
+are SGIs, PPIs and SPIs, not LPIs. A MAPTI refused for its INTID writes no
+table entry, removes no cached entry and sends no message. This INTID check
+holds from release 1.3, and releases 1.2 and earlier accept any INTID in
+MAPTI. A missing DTE, an EventID out of range, a missing ITE and an
 unmapped collection fail with UNMAPPED_DEVICE, EVENT_RANGE, UNMAPPED_EVENT and
 UNMAPPED_COLLECTION. An AXI error response on a table access fails the command
 with TABLE_ACCESS, and the command may then have written part of its entries.
@@ -394,8 +400,11 @@ read from the ring returned an AXI error is not executed, is recorded as
 COMMAND_FETCH with OPCODE, DeviceID and EventID recorded as 0, and CREADR
 advances past it. It counts in CNT_COMMANDS like every other command.
 
-The checks of a command are made in the order UNMAPPED_DEVICE, EVENT_RANGE,
-UNMAPPED_EVENT, UNMAPPED_COLLECTION, and the first that fails is recorded. For
+The COMMAND_OPERAND checks need no table and are made first. The other checks
+of a command are made in the order UNMAPPED_DEVICE, EVENT_RANGE,
+UNMAPPED_EVENT, UNMAPPED_COLLECTION, and the first that fails is recorded. A
+MAPTI with an INTID below 8192 therefore fails with COMMAND_OPERAND even when
+its DTE is not valid or its EventID is out of range. For
 MOVI the old collection is checked before the new one. A DTE in memory with a
 SIZE above 15 accepts every EventID. MAPD checks SIZE whatever V is, and writes
 V, SIZE and ITT as given. DISCARD writes the whole ITE as 0. When a table write
@@ -465,14 +474,16 @@ Code      Name                     Cause
 6         TABLE_ACCESS             AXI error response on a DTE or ITE access
 7         COMMAND_FETCH            AXI error response on a command read
 8         UNKNOWN_COMMAND          opcode not defined
-9         COMMAND_OPERAND          operand out of range
+9         COMMAND_OPERAND          operand out of range (MAPD SIZE, MAPTI INTID)
 ========= ======================== ===================================================
 
 When an error occurs with VALID at 0, VALID is set and CODE, COMMAND, OPCODE,
 ERR_DEVICE and ERR_EVENT record it. For an MSI, COMMAND and OPCODE are 0 and
 the request's DeviceID and EventID are recorded. For a command, COMMAND is 1,
 and its opcode and its DeviceID and EventID fields (as in section 7.2, whether
-or not the command uses them) are recorded. An error that occurs while VALID
+or not the command uses them) are recorded. A MAPTI refused for its INTID
+therefore records CODE 9, COMMAND 1, OPCODE 0x0A and its DeviceID and
+EventID. An error that occurs while VALID
 is 1 sets OVERFLOW and changes nothing else. When several errors occur in the
 same cycle, one of them is recorded and OVERFLOW is set (which one is free).
 Writing 1 to VALID clears VALID, and writing 1 to OVERFLOW clears OVERFLOW.
