@@ -39,15 +39,18 @@ foreach line $lines {
             dict set declared [lindex $fields 0] [lindex $fields 1]
         }
         spare {
-            if {[llength $fields] != 7} {
-                miss "$view_name line $number: a spare record takes six values"
+            if {[llength $fields] ni {7 8}} {
+                miss "$view_name line $number: a spare record takes six values, or seven for a used spare"
                 continue
             }
-            lassign $fields - name master x y orientation cluster
+            lassign $fields - name master x y orientation cluster mark
+            if {[llength $fields] == 8 && $mark ne "used"} {
+                miss "$view_name line $number: unknown mark '$mark' of $name"
+            }
             if {[dict exists $listed $name]} {
                 miss "$view_name line $number: $name is listed twice"
             }
-            dict set listed $name [list $master $x $y $orientation $cluster]
+            dict set listed $name [list $master $x $y $orientation $cluster $mark]
         }
         default {
             miss "$view_name line $number: unknown record '[lindex $fields 0]'"
@@ -67,9 +70,12 @@ if {![dict exists $declared clusters] || [dict get $declared clusters] != $liste
 
 # ---- layout ----------------------------------------------------------------------
 # Each spare of the routed database is listed once with its cell, location,
-# orientation and cluster, and nothing else is listed.
+# orientation and cluster, and nothing else is listed. A spare whose output
+# drives a net is marked used, and no other. Tie cells drive their tie nets
+# and are never marked.
 set found   0
 set differing 0
+set used    0
 foreach inst [$block getInsts] {
     if {![is_spare $inst]} continue
     incr found
@@ -78,14 +84,34 @@ foreach inst [$block getInsts] {
         miss "$name of the layout is not listed"
         continue
     }
-    lassign [dict get $listed $name] master x y orientation cluster
+    lassign [dict get $listed $name] master x y orientation cluster mark
     lassign [$inst getLocation] layout_x layout_y
     regexp {^spare_(\d+)_} $name -> layout_cluster
     set layout [list [[$inst getMaster] getName] [format %.3f [to_um $layout_x]] [format %.3f [to_um $layout_y]] \
         [$inst getOrient] [scan $layout_cluster %d]]
     set view [list $master [format %.3f $x] [format %.3f $y] $orientation [scan $cluster %d]]
+    set driven ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" &&
+            ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            set driven [$net getName]
+        }
+    }
+    if {[string match CORE_TIE* [[$inst getMaster] getType]]} {
+        set driven ""
+    }
+    if {$driven ne ""} {
+        incr used
+    }
     if {$layout ne $view} {
         miss "$name: listed as $view, in the layout $layout"
+        incr differing
+    } elseif {$driven ne "" && $mark ne "used"} {
+        miss "$name drives $driven in the layout, but is not marked used"
+        incr differing
+    } elseif {$driven eq "" && $mark eq "used"} {
+        miss "$name is marked used, but its output drives no net in the layout"
         incr differing
     }
     dict unset listed $name
@@ -100,6 +126,9 @@ puts $out "Spare cells: $view_name against the routed layout"
 puts $out ""
 puts $out [format "%-32s %8d" "spares in the layout" $found]
 puts $out [format "%-32s %8d" "clusters listed" $listed_clusters]
+if {$used} {
+    puts $out [format "%-32s %8d" "spares used" $used]
+}
 puts $out [format "%-32s %8d" "spares differing" $differing]
 puts $out ""
 foreach text $misses {
