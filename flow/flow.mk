@@ -760,7 +760,8 @@ picture-spares: $(FINAL_DEF)
 # ============================================================================
 # The committed design is cloned into the build folder, built to GDS and its
 # views there, and checked by the sign-off command and the project's own
-# checks.
+# checks. The metal-only ECO (flow/metal_eco.mk) is then built on that
+# release database and signed off in the same way.
 CLEAN_DIR := $(BUILD)/clean
 
 .PHONY: signoff signoff-here
@@ -773,6 +774,7 @@ signoff:
 	git clone -q . $(CLEAN_DIR)
 	status=0; \
 	$(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) signoff-here || status=1; \
+	$(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) eco-signoff-here || status=1; \
 	if [ -n "$(SIGNOFF_RECORD)" ]; then cp $(CLEAN_DIR)/runs/signoff.csv runs/signoff.csv || status=1; fi; \
 	exit $$status
 
