@@ -327,3 +327,45 @@ listed.
   measurement, and the IR-drop figures rest on it.
 - The SRAM cells in the GDS are empty. The sign-off DRC and LVS checks ran
   on this GDS with those cells empty, so nothing inside a macro was checked.
+
+11 Release 1.3
+==============
+
+Release 1.3 is a metal-only fix of release 1.2: a MAPTI with an INTID below
+8192 now fails with COMMAND_OPERAND (section 7.3 of the specification). Four
+spare cells of clusters 7 and 12 were wired in, and 12 nets were routed
+again on M2 to M4 (plan, section 16). ``make eco-handoff`` writes its views
+into ``build/eco1/handoff/``, under the same names as release 1.2's, and
+``make handoff`` still writes release 1.2's. The table below gives what
+changes for chip integration.
+
+========================= ===================================================
+View                      Release 1.3 against release 1.2
+========================= ===================================================
+its.lef, its.pins         byte-identical: outline, pins, obstructions and pin
+                          order are unchanged
+its_func.sdc              byte-identical
+its_shift.sdc             the same constraints; the register named as the
+                          reference pin of a port budget is another of the
+                          same clock, because the pick follows the clock
+                          arrivals, which moved by the ECO wires' coupling
+its.gds                   new: the metal and via layers below change, every
+                          base layer is unchanged
+its.v                     new: the four spares are connected, and 5 load pins
+                          move to the spares' outputs
+its_SS.spef, its_FF.spef  new: the 12 nets, and the coupling of their
+                          neighbours
+timing views (4)          new, written from the ECO's database; the ports'
+                          arcs follow the new parasitics
+its_spares.txt            marks the four spares used with ``used``
+its_scan_chains.txt       byte-identical
+its_clock_trunk.txt       the same trunk wire by layer; the header names the
+                          ECO's DEF
+========================= ===================================================
+
+The mask comparison of the two GDS files (``make eco-masks``, report
+``build/eco1/final/its_mask_changes.txt``) finds differences on M2 to M7 and
+V1 to V6 only. M5 to M7 and V4 to V6 change only where the old routes of two
+nets were removed, and no clock wire changes. The devices, V0, M1 and the
+power grid on V7, M8, V8 and M9 are unchanged, so a metal-only mask set of
+V1 to V6 and M2 to M7 builds release 1.3 on release 1.2's base layers.

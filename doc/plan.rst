@@ -711,11 +711,13 @@ were in the power grid, the testbench and the sign-off lists. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 listed in the table below with that reason.
 
-====== ======================= ===============================================
-Commit Change                  Reason
-====== ======================= ===============================================
-none
-====== ======================= ===============================================
+======= =========================== ===================================================
+Commit  Change                      Reason
+======= =========================== ===================================================
+(patch) MAPTI below 8192 refused    the specification's rule of release 1.3, made in
+                                    metal only (section 16); rtl/ stays unchanged, and
+                                    eco/rtl_mapti_intid.patch is applied to a copy
+======= =========================== ===================================================
 
 15 Releases
 ===========
@@ -740,3 +742,191 @@ Release Commit   Sign-off runs
                  (section 13), timing views of the scan shift mode, spare
                  list
 ======= ======== ============================================================
+
+16 Metal-only fix of release 1.3
+================================
+
+Release 1.3 changes one rule of the specification: a MAPTI whose INTID is
+below 8192 fails with COMMAND_OPERAND among the checks that need no table
+(section 7.3 of the specification). The fix is made on the routed database
+of release 1.2 with spare cells alone, so that its base layers stay as they
+are. Release 1.2's sources, constraints and flow are unchanged, and ``make``
+still rebuilds its database cell for cell.
+
+16.1 Flow
+---------
+
+The RTL and testbench changes are the patches ``eco/rtl_mapti_intid.patch``
+and ``eco/tb_mapti_intid.patch``, which ``flow/metal_eco.mk`` applies to a
+copy of the sources in ``build/eco1/src``. The stages below each save their
+result in ``build/eco1``.
+
+========== ============================== ======================================================
+Stage      Script                         Result
+========== ============================== ======================================================
+source     flow/metal_eco.mk              patched copy of the sources and its design.json
+synthesis  tools/synth.tcl                the patched RTL synthesized with the release's script,
+                                          the netlist that equivalence compares against
+wire       flow/metal_eco_wire.tcl        release 1.2's routed database with the spares wired in
+                                          as ``eco/mapti_intid.eco`` lists them, and the wires of
+                                          the touched nets removed
+route      flow/metal_eco_route.tcl,      the touched nets routed on M2 to M4 in a session that
+           flow/def_splice.py             holds every other wire as special wiring, and spliced
+                                          into the wired DEF, whose other lines stay as written
+final      flow/metal_eco_final.tcl       router's rule check, antenna check, routed netlist and
+                                          database, with the holds and records that DEF drops
+views      flow/views.tcl                 GDS, LEF, timing views, SPEF, SDCs and lists of the ECO
+========== ============================== ======================================================
+
+The router moves neighbouring wires and clock trunks even when they are
+marked fixed, so the route stage turns every other net into special wiring
+before it routes. The ECO's wires stay on M2 to M4, as the reach of section
+13.3 assumes, and clear of the clock trunks on M5 to M7.
+
+16.2 Logic change
+-----------------
+
+In the RTL the decode state gains one branch after the MAPD operand check.
+In release 1.2's routed netlist that check has no net of its own. The fix
+changes the next state of 11 registers of the executor: state bits 0, 1 and
+4, the quiesce request, the stale flag, the done and error flags and the
+four bits of the error code. The fan-in cones of these registers were
+simulated on 8,192 vectors, a quarter of them with the executor in its
+decode state holding a MAPTI below 8192, against the netlist of the patched
+RTL. No single net gives the fixed function when the new condition is
+joined to it by an OR, and two pairs of nets do. The fix takes the pair
+below, and the routed equivalence proof (section 16.6) covers it.
+
+The new condition is a MAPTI with INTID bits 15 to 13 clear:
+
+    g = MAPTI and not INTID[15] and not INTID[14] and not INTID[13]
+
+It is joined by an OR to two terms of the decode state's next-state logic:
+``net26236``, the buffered output of the AND5 ``_33151_`` that qualifies the
+MAPD check, and ``_11379_``, the output of the OR2 ``_33176_``. The command
+register's INTID bits have true-polarity nets (``_11999_``, ``_11993_``,
+``_11987_``), and the decode already holds the inverted MAPTI opcode
+(``_11351_``), so g takes two NOR2 and each OR with it one AO21:
+
+========================= ============================================
+Net                       Gate
+========================= ============================================
+eco_intid_15_14_clear     NOR2(INTID[15], INTID[14])
+eco_mapti_intid_13_clear  NOR2(INTID[13], not MAPTI)
+eco_operand_first         AO21(eco_intid_15_14_clear,
+                          eco_mapti_intid_13_clear, net26236)
+eco_operand_second        AO21(eco_intid_15_14_clear,
+                          eco_mapti_intid_13_clear, _11379_)
+========================= ============================================
+
+The loads of ``net26236`` (``_33177_`` A1 and A2, ``_33438_`` A2) move to
+``eco_operand_first``, and those of ``_11379_`` (``_33177_`` C, ``_33423_``
+B) to ``eco_operand_second``.
+
+16.3 Spares used
+----------------
+
+Four spares of two clusters are used. The table below gives each one with
+its distance (Manhattan, cell origin to cell origin) to the cells whose pins
+it joins. ``_11351_`` and ``net26236`` are long nets of release 1.2 whose
+routes already passed the nearest of those cells, so their drivers lie
+farther away than the spares' reach.
+
+================== ======= ======= ================ ===========================================
+Spare              Cell    Cluster Place (um)       Joins (distance)
+================== ======= ======= ================ ===========================================
+spare_07_NOR2x1_0  NOR2x1  7       126.738, 26.190  INTID[15] inverter 3.5, INTID[14] inverter
+                                                    7.6, both AO21 1.5 and 17.6
+spare_07_NOR2x1_1  NOR2x1  7       127.062, 26.460  INTID[13] inverter 0.8, not-MAPTI net at its
+                                                    load _33408_ 16.7 (driver 53.9), both AO21
+                                                    1.6 and 17.7
+spare_12_AO21x1_0  AO21x1  12      125.874, 42.930  _33177_ 5.7, _33438_ 16.1, net26236's driver
+                                                    46.9
+spare_07_AO21x1_0  AO21x1  7       125.496, 26.460  _33176_ 16.3, _33177_ 14.2, _33423_ 17.0
+================== ======= ======= ================ ===========================================
+
+The largest distance to logic that a spare joins is 17.7 um, within the
+45 um bound of section 13.3. Cluster 7 keeps 2 NOR2 and no AO21, cluster 12
+no AO21, and the other 28 clusters their full mix. With these four cells
+used, the nearest unused AO21 lies at most 36.6 um from any functional cell
+of the core (31.6 um before), and every other type is as before (own spare
+check of the ECO).
+
+16.4 Tie inputs and nets rerouted
+---------------------------------
+
+The used spares leave their clusters' tie nets on 10 inputs: 7 of
+``spare_07_tie_lo`` (two NOR2 inputs each, three AO21 inputs) and 3 of
+``spare_12_tie_lo``, which keep 29 and 33 inputs. The fix reroutes 12 nets:
+
+====================================== ==========================================
+Nets                                   Why
+====================================== ==========================================
+eco_intid_15_14_clear,                 new, from the spares' outputs
+eco_mapti_intid_13_clear,
+eco_operand_first, eco_operand_second
+_11999_, _11993_, _11987_, _11351_     gain an input of a spare
+net26236, _11379_                      lose their loads to the AO21 outputs and
+                                       drive an AO21 input
+spare_07_tie_lo, spare_12_tie_lo       lose the used spares' inputs
+====================================== ==========================================
+
+No other net is rerouted, and no clock net is among them (sign-off's frozen
+check, run eco-whole1).
+
+16.5 Layers changed
+-------------------
+
+The table below gives the layers that the fix changes, from the mask
+comparison of release 1.2's GDS with the ECO's (``make eco-masks``).
+
+=============== =========================================================
+Layers          Change
+=============== =========================================================
+V1 to V4, M2    the ECO's wires and vias, and the vias of its pins
+to M4
+V4 to V6, M5    the old routes of ``_11351_`` and ``net26236`` removed
+to M7
+M1, V0, devices unchanged; the ECO's V1 vias land inside the M1 pin shapes
+V7, M8, V8, M9  unchanged
+=============== =========================================================
+
+Sign-off's frozen check counts the 11 new V1 vias on M1 pins as changes on
+M1, since a V1 via holds an M1 enclosure of 0.018 by 0.022 um. The
+enclosures lie inside the pins, the mask comparison finds M1 unchanged, and
+the frozen check lists the fix's nets as exceptions for that reason.
+
+16.6 Timing of the new paths
+----------------------------
+
+The tables below give flow timing on extracted parasitics (``make
+eco-paths``): setup at SS with aging and hold at FF. The first gives the
+worst paths through each used spare, all of which end in the executor's
+error code.
+
+================== ============ ============ ===========================================
+Spare              Setup (ps)   Hold (ps)    Worst setup path
+================== ============ ============ ===========================================
+spare_12_AO21x1_0  246.5        114.1        opcode_q[7] to err_code_q[0]
+spare_07_NOR2x1_1  293.9        117.0        opcode_q[7] to err_code_q[0]
+spare_07_AO21x1_0  306.4        103.0        opcode_q[7] to err_code_q[0]
+spare_07_NOR2x1_0  465.2        114.1        intid_q[14] to err_code_q[0]
+================== ============ ============ ===========================================
+
+The second gives the worst setup slack through the drivers of the nets that
+the spares join, before and after the fix.
+
+============================== ============= =============
+Net (driver)                   Release 1.2   Release 1.3
+============================== ============= =============
+net26236 (load_slew26236)      292.1         246.5
+_11379_ (_33176_)              399.2         346.3
+not-MAPTI _11351_ (_33148_)    313.5         262.8
+INTID[15] _11999_ (_33796_)    707.7         491.8
+INTID[13] _11987_ (_33784_)    713.3         482.5
+============================== ============= =============
+
+The fix costs 46 to 53 ps on the paths of the decode state that it joins,
+against the 80 ps of logic and 102 ps of wire that section 13.3 allows on
+paths of 200 ps. Sign-off's worst slacks of the whole block are unchanged
+within 0.1 ps (section 15).

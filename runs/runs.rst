@@ -46,4 +46,8 @@ r20 (spares1.rst)                ECO          +165.1    0        +6.8      0    
 whole7 (whole8.rst)              sign-off     +169.5    0        +6.0      0         0      19,782    35,050  b76c19f
 whole8 (whole8.rst)              sign-off     +169.5    0        +6.0      0         0      19,782    35,050  3b3b87f
 rel3 (whole8.rst)                release      +169.5    0        +6.0      0         0      19,782    35,050  3b3b87f
+eco-r1 (eco1.rst)                ECO route    n/a       n/a      n/a       0         0      19,782    35,050  work tree
+eco-r2 (eco1.rst)                ECO route    +169.6    0        +6.0      0         0      19,782    35,050  work tree
+eco-r3 (eco1.rst)                ECO route    n/a       n/a      n/a       0         0      19,782    35,050  f31d336
+eco-w1 (eco1.rst)                sign-off     +169.6    0        +6.0      0         0      19,782    35,050  work tree
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
