@@ -790,12 +790,14 @@ In the RTL the decode state gains one branch after the MAPD operand check.
 In release 1.2's routed netlist that check has no net of its own. The fix
 changes the next state of 11 registers of the executor: state bits 0, 1 and
 4, the quiesce request, the stale flag, the done and error flags and the
-four bits of the error code. The fan-in cones of these registers were
-simulated on 8,192 vectors, a quarter of them with the executor in its
-decode state holding a MAPTI below 8192, against the netlist of the patched
-RTL. No single net gives the fixed function when the new condition is
-joined to it by an OR, and two pairs of nets do. The fix takes the pair
-below, and the routed equivalence proof (section 16.6) covers it.
+four bits of the error code. ``make eco-join-points``
+(``flow/eco_join_points.py``) simulates the fan-in cones of these registers
+on 8,192 vectors, a quarter of them with the executor in its decode state
+holding a MAPTI below 8192, against the netlist of the patched RTL. No
+single net gives the fixed function when the new condition is joined to it
+by an OR, and two pairs of nets do. The fix takes the pair below. The
+simulation finds candidates only; the routed netlist's equivalence proof
+against the patched RTL decides.
 
 The new condition is a MAPTI with INTID bits 15 to 13 clear:
 

@@ -118,6 +118,22 @@ $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DB)
 
 eco-final: $(ECO_FINAL_DB)
 
+# ---- join points of the fix ----------------------------------------------------------------
+# The nets of release 1.2's routed netlist where the new condition, a MAPTI
+# below INTID 8192, can join the decode state's logic by an OR; the
+# vectors hold the executor in its decode state for a quarter of them. The
+# opcode bits are MAPTI's, 0x0A, from bit 0 up.
+ECO_JOIN_CASE      := u_cmd_exec.state[0]=1 u_cmd_exec.state[1]=0 u_cmd_exec.state[2]=0 u_cmd_exec.state[3]=0 \
+                      u_cmd_exec.state[4]=0 u_cmd_exec.fetch_error_q=0
+ECO_JOIN_OPCODE    := 0 1 0 1 0 0 0 0
+ECO_JOIN_CONDITION := $(foreach bit,1 2 3 4 5 6 7 8,u_cmd_exec.opcode_q[$(shell expr $(bit) - 1)]=$(word $(bit),$(ECO_JOIN_OPCODE))) \
+                      u_cmd_exec.intid_q[13]=0 u_cmd_exec.intid_q[14]=0 u_cmd_exec.intid_q[15]=0
+
+.PHONY: eco-join-points
+eco-join-points: eco-synth
+	python3 $(FLOW_DIR)/eco_join_points.py $(RELEASE_NETLIST) $(ECO_DIR)/synth/$(TOP).v $(SLOW_LIBS) \
+	    --case $(ECO_JOIN_CASE) --condition $(ECO_JOIN_CONDITION) | tee $(ECO_PNR)/reports/join_points.txt
+
 # ---- paths through the spares ------------------------------------------------------------
 ECO_PATHS_REPORT := $(ECO_PNR)/reports/eco_paths.txt
 

@@ -37,10 +37,23 @@ eco-w1    whole sign-off of eco-r2                  frozen fails on an exception
 The fix changes the next state of 11 registers of the executor, found by
 comparing the cones of release 1.2's routed netlist with the netlist of the
 patched RTL on 8,192 random vectors, a quarter of them with the executor in
-its decode state holding a MAPTI below 8192. No single net of those cones
-gives the fixed function when the new condition is joined to it by an OR,
-and two pairs of nets do: ``net26236`` or the AND5 output ahead of its
-buffer, each with ``_11379_``. The fix takes the buffered net, whose loads
+its decode state holding a MAPTI below 8192. The search was first made with
+scratch scripts; ``make eco-join-points`` repeats it (23 s) and gives the
+same four single nets and two pairs::
+
+   single nets that fix some registers and break none: 4
+     _11354_      10 of 11
+     _11379_      10 of 11
+     _11380_      8 of 11
+     net26236     10 of 11
+   pairs that fix every changed register: 2
+     _11354_ + _11379_
+     _11379_ + net26236
+
+No single net of those cones gives the fixed function when the new
+condition is joined to it by an OR, and two pairs of nets do:
+``net26236`` or the AND5 output ahead of its buffer (``_11354_``), each
+with ``_11379_``. The fix takes the buffered net, whose loads
 lie near the spares. The inverted MAPTI decode and the true-polarity INTID
 bits already had nets of their own, so the condition takes two NOR2 gates.
 
