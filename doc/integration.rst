@@ -6,7 +6,8 @@ The block ``its`` is handed to chip integration as a hard macro with its own
 timing views. It is flat, with nine SRAM macros inside, and is placed once in
 each I/O quadrant. The figures below are from the release run of release 1.2
 (run whole8 in runs/whole8.rst), which rebuilt the layout from a clean clone
-and signed it off.
+and signed it off. Release 1.3 is a metal-only fix of that layout, and
+section 11 gives what it changes.
 
 1 Views
 =======

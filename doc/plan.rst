@@ -741,6 +741,10 @@ Release Commit   Sign-off runs
                  same rebuild; layout and hand-off only: 30 spare clusters
                  (section 13), timing views of the scan shift mode, spare
                  list
+1.3     8e24279  whole9 (``make signoff``, both configurations) and rel4
+                 and rel-eco1 (release bars of its and its_eco1) on the
+                 same rebuild; metal-only fix of release 1.2 (section 16):
+                 MAPTI refuses an INTID below 8192
 ======= ======== ============================================================
 
 16 Metal-only fix of release 1.3
@@ -930,5 +934,9 @@ INTID[13] _11987_ (_33784_)    713.3         482.5
 
 The fix costs 46 to 53 ps on the paths of the decode state that it joins,
 against the 80 ps of logic and 102 ps of wire that section 13.3 allows on
-paths of 200 ps. Sign-off's worst slacks of the whole block are unchanged
-within 0.1 ps (section 15).
+paths of 200 ps. Sign-off's worst setup slack of the block rose from
++169.5 to +171.9 ps: its worst path, from msi_eventid[15], is unchanged,
+but its port budget counts from the register whose clock arrival is
+nearest the mean, and the ECO wires' coupling moved that pick to a
+register 2.4 ps earlier. Hold and the shift mode are unchanged (run
+whole9).

@@ -124,3 +124,188 @@ a first make with the patched RTL.
 The INTID bit 13 net gained its V1 via on an M1 shape that release 1.2's
 route already had, so it is no change. The exception list leaves it out
 now.
+
+6 Release run whole9
+====================
+
+``make signoff SIGNOFF_RECORD=--record`` cloned commit 8e24279 into the
+build folder, rebuilt release 1.2 to GDS and its views (the layout of r20
+cell for cell), signed it off with signoff/its.toml and ran the own checks,
+then built the fix on that database, wrote its views, signed it off with
+signoff/its_eco1.toml and ran the own checks on the ECO database: 80
+minutes in all (21:17 to 22:37 on eight cores). Both configurations gave
+SIGNOFF PASS, every own check passed, and nothing is pending. The release
+bars then ran on the same rebuild (section 7).
+
+6.1 Sign-off report lines
+-------------------------
+
+Release 1.2 (signoff/its.toml):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 161 s
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  bench        16 of 16 items passed, 736 s
+   PASS  drc          3 of 3 items passed, 1087 s
+   PASS  mutants      2 of 2 items passed, 1659 s
+   SIGNOFF PASS its: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.3 (signoff/its_eco1.toml):
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 107 s
+           note: layer/M1: frozen.except allows 11 changes
+   PASS  slack        42 of 42 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 195 s
+   PASS  bench        16 of 16 items passed, 764 s
+   PASS  drc          3 of 3 items passed, 919 s
+   PASS  mutants      2 of 2 items passed, 1757 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 174 s
+   SIGNOFF PASS its_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+faults planted release 1.2's executor into the patched copy, and the
+testbench failed on it, as the directed test must. equiv compared the ECO's
+routed netlist with the netlist of the patched RTL, and rtl with the
+patched RTL itself. The mutant check drew from the patched RTL and left the
+same two survivors as release 1.2 (a command bit that no command reads and
+a re-read of the collection macro during a stall), so the fix brought no new
+survivor.
+
+6.2 Frozen figures
+------------------
+
+The table below gives the frozen check's figures against release 1.2's
+routed DEF.
+
+==================== ======= ==============================================
+Figure               Value   Goal
+==================== ======= ==============================================
+cells_added          0       0
+cells_removed        0       0
+cells_moved          0       0
+cells_resized        0       0
+nets_rerouted        12      12 (plan section 16.4)
+==================== ======= ==============================================
+
+Ports, placement, base layers, pins, pin order, outline and clock tree show
+no change, and V7, M8, V8, M9, V9 and Pad no change. M1 shows 11 new V1
+vias on the fix's nets, which the frozen table excepts with its reason
+(section 3).
+
+6.3 Spares used and reach left
+------------------------------
+
+spare_07_NOR2x1_0, spare_07_NOR2x1_1 and spare_07_AO21x1_0 of cluster 7 and
+spare_12_AO21x1_0 of cluster 12. The ECO's spare check passed them and
+refused its three bad inputs. It gives the reach left for the next fix:
+
+.. code-block:: text
+
+   region    type     unused reach_um  bound_um  farthest_cell
+   core      NOR2x1      118   31.8        45  input27566
+   core      AO21x1       28   36.6        45  _32974_
+   core      XOR2x2      150   31.5        45  input27570
+   macro_row AO21x1       28   62.9        80  _30529_
+
+6.4 Mask changes
+----------------
+
+.. code-block:: text
+
+   M2 drawing         20/0     both    metal-only      0.465138        68       0  yes
+   V1 drawing         21/0     both    metal-only      0.014904        46       0  yes
+   M3 drawing         30/0     both    metal-only      2.502792        83       0  yes
+   M4 drawing         40/0     both    metal-only      3.552000        47       0  yes
+   M5 drawing         50/0     both    metal-only      0.344904        10       0  yes
+   M6 drawing         60/0     both    metal-only      1.130496         4       0  yes
+   M7 drawing         70/0     both    metal-only      0.020160         1       0  yes
+   RESULT pass: no base layer differs (metal-only changes: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7)
+
+The columns are the XOR area in um2, the polygons and the labels that
+differ. V2 to V6 differ too (109, 83, 13, 7 and 2 polygons). The M5 to M7
+and V4 to V6 differences (the first of them at x 90 to 114 um) lie where the old routes
+of ``_11351_`` and ``net26236`` ran; the fix's own wires are on M2 to M4.
+The comparison refused the bad input, a copy of the ECO's GDS with
+spare_07_NOR2x1_0 moved by one site, on 17 base layers.
+
+6.5 Worst paths
+---------------
+
+Five worst setup paths at SS with aging, and five worst hold paths at FF,
+from sign-off's reports of signoff/its_eco1.toml (ps).
+
+.. code-block:: text
+
+   func SS setup
+      +171.9  msi_eventid[15] -> u_msi_in.head_bad_q
+      +174.9  redist_msg_ready -> u_redist_port.head_data_q[5]
+      +174.9  redist_msg_ready -> u_redist_port.level_q[0]
+      +178.5  redist_msg_ready -> u_redist_port.head_data_q[3]
+      +178.7  msi_eventid[15] -> u_msi_in.tail_bad_q
+   shift SS setup
+      +254.0  u_apb_if.xfer_addr_q[15] -> u_regs.cmd_write_q[0]
+      +255.2  u_apb_if.xfer_addr_q[15] -> u_regs.cmd_write_q[2]
+      +255.6  u_apb_if.xfer_addr_q[15] -> u_regs.cmd_write_q[3]
+      +256.5  u_apb_if.xfer_addr_q[15] -> u_regs.cmd_write_q[1]
+      +256.8  u_apb_if.xfer_addr_q[15] -> u_regs.cmd_write_q[7]
+   FF hold (func and shift alike)
+      +6.0  apb_pstrb[3] -> u_apb_if.xfer_strobe_q[3]
+      +6.4  apb_paddr[3] -> u_apb_if.xfer_addr_q[3]
+      +6.5  apb_paddr[8] -> u_apb_if.xfer_addr_q[8]
+      +7.1  apb_paddr[2] -> u_apb_if.xfer_addr_q[2]
+      +7.1  apb_pstrb[2] -> u_apb_if.xfer_strobe_q[2]
+
+None of them runs through a spare; the worst path through one has +246.5 ps
+(``make eco-paths``). The worst func path is release 1.2's, with the same
+data path delay. Its input delay counts from the clock arrival at the
+register nearest the mean arrival, which was u_xlate.dc_victim_q[172]
+(238.3 ps) in release 1.2 and is u_cmd_fetch.base_next_q[32] (235.9 ps) in
+release 1.3, because the ECO wires' coupling moved the arrivals by
+fractions of a picosecond; the slack rose by 2.4 ps for that reason alone.
+
+6.6 Before and after
+--------------------
+
+Release 1.2 (whole8, and whole9's its run with the same figures) against
+release 1.3 (whole9's its_eco1 run).
+
+=================================== ================== ==================
+Figure                              Release 1.2        Release 1.3
+=================================== ================== ==================
+setup func SS / TT / FF (ps)        +169.5 / +267.6 /  +171.9 / +266.3 /
+                                    +309.6             +309.7
+setup shift SS / TT / FF (ps)       +254.0 / +528.3 /  +254.0 / +528.3 /
+                                    +661.8             +661.8
+hold SS / TT / FF (ps)              +20.5 / +11.8 /    +20.5 / +11.8 /
+                                    +6.0               +6.0
+clock latency, skew at ports (ps)   215.04 / 13.12     215.05 / 13.12
+insertion delay, skew (own, ps)     243.2 / 53.1       243.2 / 53.1
+trunk M5 / M6 / M7 (um)             577 / 1,607 /      577 / 1,607 /
+                                    1,053              1,053
+clock slew (ps)                     34.4               34.4
+wire length (um), vias              254,554, 340,223   254,662, 340,267
+power TT, leakage (mW)              37.07, 1.224       37.07, 1.224
+IR drop VDD (%)                     1.49               1.49
+placed cells, hold buffers          35,050, 880        35,050, 880
+synthesized cells                   29,060             28,827
+coverage lines / branches (%)       97.9 / 96.5        97.9 / 96.7
+mutants all / control               28 of 30, 20/20    28 of 30, 20/20
+LEF, pin order                      -                  byte-identical
+=================================== ================== ==================
+
+6.7 What went unchecked
+-----------------------
+
+- The kit has no antenna rules, so antenna was not applicable in either
+  configuration; the router's own antenna check found no violation on the
+  ECO's database.
+- lock was not applicable in the clone, which has no locked copy of the
+  limits beside it; ``signoff lock`` in the working checkout gave LOCK PASS.
+- The SRAM macros have typical views only, and their cells in the GDS are
+  empty, so the figures through them are estimates, as in release 1.2.
+- The join points rest on random simulation of the cones; the equivalence
+  proofs decide, and the proof of release 1.2's netlist against the fixed
+  RTL ended undecided (INCONCLUSIVE, exit 2), not with a trace.

@@ -9,8 +9,8 @@ row ends. A record of each run is in the file named in the first column.
 Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
 marks a run of changes that were committed only after it.
 
-The figures of the last recorded whole sign-off run (whole8, release 1.2)
-are in runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
+The figures of the last recorded whole sign-off run (whole9, releases 1.2
+and 1.3) are in runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
 given ``SIGNOFF_RECORD=--record``.
 
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
@@ -50,4 +50,6 @@ eco-r1 (eco1.rst)                ECO route    n/a       n/a      n/a       0    
 eco-r2 (eco1.rst)                ECO route    +169.6    0        +6.0      0         0      19,782    35,050  work tree
 eco-r3 (eco1.rst)                ECO route    n/a       n/a      n/a       0         0      19,782    35,050  f31d336
 eco-w1 (eco1.rst)                sign-off     +169.6    0        +6.0      0         0      19,782    35,050  work tree
+whole9 its (eco1.rst)            sign-off     +169.5    0        +6.0      0         0      19,782    35,050  8e24279
+whole9 its_eco1 (eco1.rst)       sign-off     +171.9    0        +6.0      0         0      19,782    35,050  8e24279
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

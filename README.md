@@ -9,21 +9,32 @@ and FF timing views, pin order and a clock-trunk report.
 
 <img src="doc/figures/its_routed.png" alt="routed design" width="480">
 
-Status: release 1.2 is commit 3b3b87f, and the block is signed off at it.
-`make signoff` from a clean clone of that commit gave SIGNOFF PASS (run
-whole8, `runs/whole8.rst`), `signoff run signoff/its.toml --release` on the
-same rebuild gave SIGNOFF PASS (run rel3), every own check passed, and
-nothing is pending. Release 1.2 changes only the layout and the hand-off of
-release 1.1 (commit a31862a, runs whole6 and rel2): it adds 30 clusters of
-spare gates and flops for fixes in metal only (`doc/plan.rst`, section 13)
-and timing views of the scan shift mode. The RTL is frozen at commit
-c60622e.
+Status: release 1.3 is commit 8e24279. It is a metal-only fix of release 1.2
+(commit 3b3b87f): a MAPTI whose INTID is below 8192 now fails with
+COMMAND_OPERAND (`doc/interface.rst`, section 7.3), made with four spare
+cells on release 1.2's routed database, whose cells, places and base layers
+it keeps (`doc/plan.rst`, section 16). `make signoff` from a clean clone of
+commit 8e24279 rebuilt release 1.2, signed it off, built the fix on it and
+signed that off (run whole9, `runs/eco1.rst`), and the release bars were run
+on the same rebuild for both configurations (runs rel4 and rel-eco1). The
+RTL in `rtl/` stays frozen at commit c60622e; the fix's RTL and testbench
+changes are patches in `eco/`, which make applies to a copy.
+
+Which release a command builds:
+
+| Command | Release | Views in |
+|---|---|---|
+| `make handoff` | 1.2, the base layers and the layout before the fix | `build/its/handoff/` |
+| `make eco-handoff` | 1.3, release 1.2 with the fix in metal | `build/eco1/handoff/` |
+| `make signoff` | both, each signed off in turn | `build/clean/build/` |
 
 ## Targets and results
 
-Every figure comes from run whole8, a clean rebuild and whole sign-off of
-commit 3b3b87f (release 1.2), unless its row names another run. Figures
-marked as estimates rest on the typical-only SRAM views.
+The first table gives release 1.2. Every figure comes from run whole8, a
+clean rebuild and whole sign-off of commit 3b3b87f, unless its row names
+another run; run whole9 rebuilt release 1.2 from commit 8e24279 and its
+sign-off gave the same figures. Figures marked as estimates rest on the
+typical-only SRAM views.
 
 | Target | Limit | Measured | Checked by |
 |---|---|---|---|
@@ -57,13 +68,41 @@ marked as estimates rest on the typical-only SRAM views.
 | hand-off views read back | every view | LEF, SS and FF views of both modes, both SDCs, scan chains and spare list agree | own check |
 | power at the workload, TT | recorded | 37.07 mW (36.92 in release 1.1) | sign-off |
 
+### Release 1.3 against release 1.2
+
+The table below gives the fix's figures from run whole9 (`make signoff` of
+commit 8e24279, signoff/its_eco1.toml), beside release 1.2's from whole8,
+unless a row names another run.
+
+| Figure | Release 1.2 | Release 1.3 | Checked by |
+|---|---|---|---|
+| sign-off | PASS (its) | PASS for its and its_eco1, whole and with `--release`, nothing pending | sign-off |
+| cells added / removed / moved / resized | none | 0 / 0 / 0 / 0 | sign-off (frozen, goals) |
+| base-layer masks changed | none | none | `make eco-masks` |
+| metal and via layers changed | none | M2 to M4 and V1 to V4 for the new wires; M5 to M7 and V4 to V6 where two old routes were removed | `make eco-masks`, plan section 16.5 |
+| nets rerouted | none | 12: 4 new, 6 joined, 2 tie nets; no clock net | sign-off (frozen) |
+| spares used | none | 2 NOR2x1 and 2 AO21x1 of clusters 7 and 12, at most 17.7 um from the logic they join (bound 45 um) | plan section 16.3 |
+| reach left, AO21x1 / other types | 31.6 / 32.5 um | 36.6 / 32.5 um | `make eco-check-spares` |
+| setup SS with aging, func / shift | +169.5 / +254.0 ps | +171.9 / +254.0 ps (func TT +266.3, FF +309.7); new paths +246.5 ps (flow) | sign-off, `make eco-paths` |
+| hold FF (SS, TT) | +6.0 ps (+20.5, +11.8) | +6.0 ps (+20.5, +11.8); new paths +103.0 ps (flow) | sign-off, `make eco-paths` |
+| insertion delay, skew | 243.2 / 53.1 ps | 243.2 / 53.1 ps | own check |
+| clock trunk M5 / M6 / M7 | 577 / 1,607 / 1,053 um | 577 / 1,607 / 1,053 um | own check |
+| hold buffers, placed cells | 880, 35,050 | 880, 35,050 | own check |
+| routed netlist against the fixed RTL | | equivalent; release 1.2's netlist refused | sign-off, own check |
+| power at the workload, TT | 37.07 mW | 37.07 mW | sign-off |
+| LEF, pin order | | byte-identical to release 1.2 | `make eco-handoff` |
+| mutants, coverage | 28 of 30, 20 of 20; 97.9% / 96.5% | 28 of 30 (the same two survivors), 20 of 20; 97.9% / 96.7% | sign-off |
+| synthesized cells | 29,060 | 28,827 (the patched RTL, for the equivalence checks) | sign-off |
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the review table with every
 finding covered, the protocol models (`make model`), the RTL (frozen), the
 testbench, the constraints for both modes, the flow to GDS with the spare
 clusters, the hand-off views with the timing views of both modes and their
-read-back, and the whole sign-off of releases 1.0, 1.1 and 1.2.
+read-back, the whole sign-off of releases 1.0, 1.1 and 1.2, and the
+metal-only fix of release 1.3 with its own sign-off configuration
+(`signoff/its_eco1.toml`), views and checks.
 
 Open, none of which stands in the pending list:
 - Setup at SS fell from +208.0 to +169.5 ps with the spares. The worst
@@ -92,9 +131,14 @@ Open, none of which stands in the pending list:
   estimates were up to 10.7 and 5.5 ps optimistic over the few endpoints
   they repaired, and the ECO on extracted parasitics covers the rest
   (`runs/whole6.rst`, section 7).
-- CI takes about 37 minutes (a run of `.ci/run` from a clean clone of
-  89e64df with an empty HOME), over the 20-minute aim, because sign-off's
-  mutant check compiles and runs the mutated design for most of it.
+- CI took about 37 minutes before the ECO (a run of `.ci/run` from a clean
+  clone of 89e64df with an empty HOME), over the 20-minute aim, because
+  sign-off's mutant check compiles and runs the mutated design for most of
+  it. The ECO adds the lock, design and bench checks of its configuration
+  on the patched copy, 2 minutes 48 seconds in the layout half of CI, which
+  runs beside the mutant check; CI with them has not been timed from a
+  clean clone yet. The ECO's mutants and coverage run in `make signoff`
+  only.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
   command's start is not visible at the ports to the cycle. Two tests
@@ -104,8 +148,23 @@ Open, none of which stands in the pending list:
 - The timing views carry no path exception, so the reset inputs' bounds and
   any budget reference pin stay in `its_func.sdc` (`doc/integration.rst`).
 - The spare clusters' tie nets hold 36 inputs each, which the repair
-  reports and leaves (`tools/README.rst`); no metal-only fix has yet been
-  made with the spares.
+  reports and leaves (`tools/README.rst`).
+- The fix's directed test checks that a refused MAPTI sends no message, but
+  a MAPTI sends none in release 1.2 either; the hazard of the old rule, a
+  set-pending message for an INTID below 8192, is covered by the MSIs that
+  the test sends after each refusal. An ITE that software writes into memory
+  with an INTID below 8192 is still translated, and MOVI and DISCARD act on
+  it: the specification does not rule on such an entry, and no test covers
+  it.
+- The ECO's join points come from a simulation of the cones
+  (`make eco-join-points`), which finds candidates only; the routed
+  equivalence proof against the patched RTL is what decides. The same proof
+  of release 1.2's netlist against the patched RTL ends undecided rather
+  than with a trace, which the ECO's checks count as the refusal it must
+  give.
+- Used spares leave cluster 7 with 2 NOR2 and no AO21 and cluster 12 with
+  no AO21, so the reach to the nearest AO21 grew from 31.6 to 36.6 um, still
+  within the 45 um bound.
 
 ## Using the repository
 
@@ -114,7 +173,9 @@ Test command: `make ci`
 `make ci` runs sign-off's checks of the RTL and testbench with coverage and
 mutants, the project's own mutants, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks, the
-floorplan check and the spare check. It needs about 37 minutes and 27 GB.
+floorplan check and the spare check, and the lock, design and bench checks
+of the ECO's configuration on its patched copy. It needs about 40 minutes
+and 27 GB.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
@@ -122,7 +183,12 @@ floorplan check and the spare check. It needs about 37 minutes and 27 GB.
 | `make handoff` | synthesis, layout to GDS and every hand-off view, into `build/its/handoff/` | 10 minutes |
 | `make handoff-check` | reads every view back against the routed layout | 1.5 minutes after `handoff` |
 | `make check-spares` | the spare clusters of the placed design against the plan, with two bad copies | 20 seconds after `place` |
-| `make signoff` | clones the committed design, rebuilds it, runs the sign-off command and the own checks | about 46 minutes, 27 GB |
+| `make signoff` | clones the committed design, rebuilds release 1.2 and signs it off with the own checks, then builds the fix of release 1.3 on it and signs that off too | 80 minutes, 27 GB (whole9; whole8, release 1.2 alone, took 56) |
+| `make eco` | the metal-only fix of release 1.3 on release 1.2's routed database, to GDS, in `build/eco1/` | 5 minutes after `handoff` |
+| `make eco-handoff` | the fix's hand-off views, into `build/eco1/handoff/` | 4 minutes after `eco` |
+| `make eco-checks` | the own checks on the fix's database, each with its bad input | 15 minutes after `eco-handoff` |
+| `make eco-masks` | GDS of release 1.2 against the fix's, layer by layer | 2 minutes after `eco` |
+| `make eco-join-points` | nets where the fix's condition can join release 1.2's netlist | 30 seconds |
 | `make unit-sizes` | synthesized cells of each unit, for the size plan | 1 minute |
 | `make hold-buffers` | the routed design's hold buffers by the pins they reach | 1 minute after `handoff` |
 | `make hold-causes` | scan links, estimated and extracted slack of every endpoint, and placement repair buffers, summed up | 6 minutes after `handoff` |
@@ -130,7 +196,8 @@ floorplan check and the spare check. It needs about 37 minutes and 27 GB.
 | `make model` | the Murphi protocol models, outside CI; needs Debian's `rumur` package | 5 minutes |
 
 Everything is built under `build/`.
-`make signoff SIGNOFF_RECORD=--record` also writes `runs/signoff.csv`.
+`make signoff SIGNOFF_RECORD=--record` also writes `runs/signoff.csv`, with
+the figures of both configurations.
 
 ## Documents
 
@@ -142,7 +209,9 @@ Everything is built under `build/`.
 - `doc/design_review.rst`: review findings and the test or run for each.
 - `model/README.rst`: the Murphi models.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided
-  something.
+  something; `runs/eco1.rst` holds the ECO's runs and its release run.
+- `eco/`: the fix of release 1.3, as patches to the RTL and testbench and
+  the spare wiring that `flow/metal_eco.mk` applies.
 
 ## Tools
 
