@@ -784,7 +784,9 @@ views      flow/views.tcl                 GDS, LEF, timing views, SPEF, SDCs and
 
 The router moves neighbouring wires and clock trunks even when they are
 marked fixed, so the route stage turns every other net into special wiring
-before it routes. The ECO's wires stay on M2 to M4, as the reach of section
+before it routes. ``doc/figures/its_eco1.png`` (``make picture-eco``) shows
+the 12 nets' wires between x 78 and 132 um and y 20 and 48 um, with the
+spares of the area and the cells whose pins the fix joins. The ECO's wires stay on M2 to M4, as the reach of section
 13.3 assumes, and clear of the clock trunks on M5 to M7.
 
 16.2 Logic change

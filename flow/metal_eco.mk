@@ -142,6 +142,14 @@ eco-paths: $(ECO_FINAL_DB)
 	STAGE_INPUT=$(ECO_FINAL_DB) ECO_SPARES_USED=$(ECO_USED) ECO_PATHS_REPORT=$(ECO_PATHS_REPORT) \
 	    $(PNR_CMD) -log $(ECO_PNR)/paths.log $(FLOW_DIR)/metal_eco_paths.tcl
 
+# ---- picture of the ECO's wires ---------------------------------------------------------------
+ECO_PICTURE ?= doc/figures/its_eco1.png
+
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL_DEF)
+	mkdir -p $(dir $(ECO_PICTURE))
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=$(ECO_PICTURE) ECO_NETS=$(ECO_NETS) $(PICTURE_CMD) $(FLOW_DIR)/picture_eco.tcl
+
 # ---- spare clusters after the fix ----------------------------------------------------------
 # The check runs on the fix's routed database with the spares that the fix
 # lists, then on three inputs that it must refuse, each for its own miss: a
