@@ -174,6 +174,17 @@ same two survivors as release 1.2 (a command bit that no command reads and
 a re-read of the collection macro during a stall), so the fix brought no new
 survivor.
 
+The own checks on the ECO's database all passed, each refusing its bad
+input: the ECO's spare check (three bad inputs), the mask comparison (a
+moved spare), the clock check (insertion 243.2 ps, skew 53.1 ps; refused a
+10 ps bound), the trunk check (every trunk segment on M5 to M7), the cell
+check, the four-state reset simulation of the patched RTL, its synthesized
+netlist and the ECO's routed netlist, the scan shift through all 16 chains
+of the routed netlist, the routed netlist's equivalence proof against the
+patched RTL (EQUIVALENT), the proof of release 1.2's netlist against it
+(INCONCLUSIVE, refused), the hold buffer count (880) and the read-back of
+every hand-off view of the ECO with its bad inputs.
+
 6.2 Frozen figures
 ------------------
 
@@ -309,3 +320,32 @@ LEF, pin order                      -                  byte-identical
 - The join points rest on random simulation of the cones; the equivalence
   proofs decide, and the proof of release 1.2's netlist against the fixed
   RTL ended undecided (INCONCLUSIVE, exit 2), not with a trace.
+
+7 Release bars rel-eco1 and rel4
+================================
+
+On the rebuild of whole9, ``signoff run signoff/its_eco1.toml --release``
+(rel-eco1, 36 minutes) and ``signoff run signoff/its.toml --release``
+(rel4, 28 minutes) ran in turn, each compared with the runs/signoff.csv that whole9 had
+written.
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 84 s
+           note: layer/M1: frozen.except allows 11 changes
+   PASS  mutants      2 of 2 items passed, 1993 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 168 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS its_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Release 1.2's configuration:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 144 s
+   PASS  mutants      2 of 2 items passed, 1662 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS its: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Both configurations met the release bars with nothing pending.

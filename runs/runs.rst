@@ -52,4 +52,6 @@ eco-r3 (eco1.rst)                ECO route    n/a       n/a      n/a       0    
 eco-w1 (eco1.rst)                sign-off     +169.6    0        +6.0      0         0      19,782    35,050  work tree
 whole9 its (eco1.rst)            sign-off     +169.5    0        +6.0      0         0      19,782    35,050  8e24279
 whole9 its_eco1 (eco1.rst)       sign-off     +171.9    0        +6.0      0         0      19,782    35,050  8e24279
+rel-eco1 (eco1.rst)              release      +171.9    0        +6.0      0         0      19,782    35,050  8e24279
+rel4 (eco1.rst)                  release      +169.5    0        +6.0      0         0      19,782    35,050  8e24279
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
