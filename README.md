@@ -18,7 +18,10 @@ commit 8e24279 rebuilt release 1.2, signed it off, built the fix on it and
 signed that off (run whole9, `runs/eco1.rst`), and the release bars were run
 on the same rebuild for both configurations (runs rel4 and rel-eco1). The
 RTL in `rtl/` stays frozen at commit c60622e; the fix's RTL and testbench
-changes are patches in `eco/`, which make applies to a copy.
+changes are patches in `eco/`, which make applies to a copy. Later commits
+add only records, documents, the picture of the fix's wires
+(`doc/figures/its_eco1.png`) and the join-point search
+(`make eco-join-points`), and leave both releases as they are.
 
 Which release a command builds:
 
@@ -131,14 +134,13 @@ Open, none of which stands in the pending list:
   estimates were up to 10.7 and 5.5 ps optimistic over the few endpoints
   they repaired, and the ECO on extracted parasitics covers the rest
   (`runs/whole6.rst`, section 7).
-- CI took about 37 minutes before the ECO (a run of `.ci/run` from a clean
-  clone of 89e64df with an empty HOME), over the 20-minute aim, because
-  sign-off's mutant check compiles and runs the mutated design for most of
-  it. The ECO adds the lock, design and bench checks of its configuration
-  on the patched copy, 2 minutes 48 seconds in the layout half of CI, which
-  runs beside the mutant check; CI with them has not been timed from a
-  clean clone yet. The ECO's mutants and coverage run in `make signoff`
-  only.
+- CI takes 22 minutes (1,314 s for a run of `.ci/run` from a clean clone
+  of ee9138f with an empty HOME, the ECO's checks included), over the
+  20-minute aim, because sign-off's mutant check compiles and runs the
+  mutated design for most of it; the ECO's lock, design and bench checks
+  (2 minutes 48 seconds) run in the layout half beside it. An earlier run at
+  89e64df, with the machine less idle, took 37 minutes. The ECO's mutants
+  and coverage run in `make signoff` only.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
   command's start is not visible at the ports to the cycle. Two tests
@@ -174,7 +176,7 @@ Test command: `make ci`
 mutants, the project's own mutants, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks, the
 floorplan check and the spare check, and the lock, design and bench checks
-of the ECO's configuration on its patched copy. It needs about 40 minutes
+of the ECO's configuration on its patched copy. It needs about 22 minutes
 and 27 GB.
 
 | Target | What it does | Time on 8 cores |
@@ -205,7 +207,9 @@ the figures of both configurations.
 - `doc/plan.rst`: the design plan, with the floorplan, clocking, power grid,
   budgets, sizing, the RTL freeze and the releases.
 - `doc/integration.rst`: notes for chip integration on the hand-off views,
-  with the spare cells; `doc/figures/its_spares.png` shows the clusters.
+  with the spare cells and what release 1.3 changes;
+  `doc/figures/its_spares.png` shows the clusters and
+  `doc/figures/its_eco1.png` the wires of the fix.
 - `doc/design_review.rst`: review findings and the test or run for each.
 - `model/README.rst`: the Murphi models.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided
