@@ -79,6 +79,9 @@ module its_cmd_exec #(
 
     localparam logic [3:0] NO_ERROR     = 4'd0;
 
+    // INTIDs below this are SGIs, PPIs and SPIs, not LPIs
+    localparam logic [15:0] FIRST_LPI   = 16'd8192;
+
     typedef enum logic [4:0] {
         IDLE,
         DECODE,
@@ -216,6 +219,9 @@ module its_cmd_exec #(
                     state_next  = FINISH;
                     finish_code = ERR_UNKNOWN_COMMAND;
                 end else if (is_mapd && itt_size[4]) begin
+                    state_next  = FINISH;
+                    finish_code = ERR_COMMAND_OPERAND;
+                end else if (is_mapti && (intid_q < FIRST_LPI)) begin
                     state_next  = FINISH;
                     finish_code = ERR_COMMAND_OPERAND;
                 end else if (is_movall && (target == target2_q)) begin

@@ -38,6 +38,9 @@ package its_model_pkg;
 
   localparam bit [63:0] CARE_ALL = 64'hFFFF_FFFF_FFFF_FFFF;
 
+  // INTIDs below this are SGIs, PPIs and SPIs, which MAPTI refuses
+  localparam bit [15:0] FIRST_LPI = 16'd8192;
+
   // ---- records -------------------------------------------------------------
   typedef struct {
     int        ver;
@@ -761,7 +764,9 @@ package its_model_pkg;
         OP_MAPTI: begin
           dte  = word_latest(dte_addr(dev));
           size = int'(dte[5:1]);
-          if (!dte[0]) begin
+          if (dw1[47:32] < FIRST_LPI) begin
+            c.err = cmd_error(c, E_COMMAND_OPERAND);
+          end else if (!dte[0]) begin
             c.err = cmd_error(c, E_UNMAPPED_DEVICE);
           end else if (size < 15 && int'(ev) >= (1 << (size + 1))) begin
             c.err = cmd_error(c, E_EVENT_RANGE);
