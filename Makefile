@@ -9,6 +9,11 @@ export BUILD
 .PHONY: all
 all: place
 
+# The testbench runs at the functional clk period of the design description.
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD  := $(CLK_PERIOD_NS)
+export CLK_PERIOD_NS
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/metal_eco.mk

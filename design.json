@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "pclk",

@@ -17,13 +17,13 @@ set held_response     [its_registers clk  *resp_*_q*]
 # The held request (write, address, write data, strobes) is stable from
 # before the request rises until the acknowledgment returns. One clk period
 # lets it settle before the synchronized request can select it.
-set_max_delay 1111 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
 # A held word has no hold check.
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # The request reaches its synchronizer within one clk period, so it is seen
 # no earlier than the held word settles.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $clk_first_stages
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to $clk_first_stages
 # An asynchronous sample has no hold check.
 set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
 
@@ -31,12 +31,12 @@ set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
 # The held response (read data and error) is stable from before the
 # acknowledgment rises until the request falls. One pclk period is the least
 # time before the synchronized acknowledgment selects it.
-set_max_delay 10000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+set_max_delay $pclk_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 # A held word has no hold check.
 set_false_path -hold -from $held_response -to [get_clocks pclk]
 
 # The acknowledgment and the core-ready level reach their synchronizers
 # within one pclk period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $pclk_first_stages
+set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to $pclk_first_stages
 # An asynchronous sample has no hold check.
 set_false_path -hold -from [get_clocks clk] -to $pclk_first_stages

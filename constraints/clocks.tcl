@@ -4,7 +4,7 @@
 
 # ---- periods by mode (ps) ----------------------------------------------------
 if {$its_mode eq "func"} {
-    set clk_period  1111
+    set clk_period  909
     set pclk_period 10000
 } else {
     set clk_period  10000

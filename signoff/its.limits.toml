@@ -1,4 +1,4 @@
-# ITS command processor: the specification's limits
+# ITS command processor: the specification's limits, 1.1 GHz speed grade
 kind = "block"
 kit  = "asap7"
 cells = 80000                           # twice the planned size of about 40,000 placed cells
@@ -10,7 +10,7 @@ max_slew_ns = 0.100                     # data nets at SS
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 1.111
+period_ns      = 0.909                 # 1.1 GHz at SS; 1.111 up to release 1.3
 uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]
@@ -58,18 +58,21 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
+# The block's share of the specification's 3% per rail. The chip grid above
+# the block keeps the other 1.5%, as the integration notes give it.
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5
 
 [routing]
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# The specification's macro power at 900 MHz, scaled by 1100/900 and rounded up
 [power.macro_mw]
-fakeram_256x64  = 1.2
-fakeram7_64x256 = 2.0
-fakeram7_256x32 = 0.5
-fakeram_32x46   = 0.5
+fakeram_256x64  = 1.47
+fakeram7_64x256 = 2.45
+fakeram7_256x32 = 0.62
+fakeram_32x46   = 0.62
 
 # ---- goals -------------------------------------------------------------
 [[goal]]

@@ -57,7 +57,7 @@ $(MUTANT_DIR)/$(call mutant_name,$(1)).caught: tests/mutants/$(call mutant_name,
 	    if [ $$$$start = ones ]; then reset_value=+verilator+rand+reset+1; fi; \
 	    timeout $(MUTANT_TIMEOUT) $(MUTANT_DIR)/$(call mutant_name,$(1))/obj/bench $$$$reset_value \
 	        $(call mutant_assertions,$(1)) +test=$(call mutant_run,$(1)) \
-	        +period_ns=1.111 > $$$$log 2>&1; \
+	        +period_ns=$(CLK_PERIOD_NS) > $$$$log 2>&1; \
 	    last=$$$$(grep -v -E '^(- |FIGURE )' $$$$log | grep -v '^\s*$$$$' | tail -1); \
 	    if [ "$$$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Error' $$$$log; then \
 	        echo "mutant $(call mutant_name,$(1)): SURVIVED run $(call mutant_run,$(1)) from $$$$start"; exit 1; \
