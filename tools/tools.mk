@@ -13,7 +13,7 @@ TOOL_THREADS ?= 8
 
 # ---- synthesis ---------------------------------------------------------------
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_THREADS = $(TOOL_THREADS)
 UNIT_SIZES_CMD = $(GATESYN) tools/unit_sizes.tcl
 
