@@ -28,7 +28,7 @@ SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_OUT   := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-layout ci-eco signoff-function own-mutants-parallel
+.PHONY: ci ci-function ci-layout signoff-function own-mutants-parallel
 
 # RTL, testbench, coverage, mutants and the locked limits. The mutant check
 # compiles the mutated design as one large function, about 35 minutes and
@@ -43,16 +43,9 @@ own-mutants-parallel:
 
 ci-function: signoff-function
 
-# The ECO's patched copy of the sources gets its configuration's lock,
-# design and testbench checks; its mutants and coverage run in make signoff.
-ci-eco:
-	$(MAKE) eco-source
-	$(SIGNOFF) run signoff/its_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
-
 ci-layout:
 	$(MAKE) own-mutants-parallel
 	$(MAKE) -j1 place equivalence check-floorplan check-spares early
-	$(MAKE) ci-eco
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout

@@ -760,7 +760,7 @@ picture-spares: $(FINAL_DEF)
 # ============================================================================
 # The committed design is cloned into the build folder, built to GDS and its
 # views there, and checked by the sign-off command and the project's own
-# checks. The metal-only ECO (flow/metal_eco.mk) is then built on that
+# checks. A metal-only fix in eco/ (flow/metal_eco.mk) is then built on that
 # release database and signed off in the same way.
 CLEAN_DIR := $(BUILD)/clean
 
@@ -774,7 +774,9 @@ signoff:
 	git clone -q . $(CLEAN_DIR)
 	status=0; \
 	$(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) signoff-here || status=1; \
-	$(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) eco-signoff-here || status=1; \
+	if [ -n "$(ECO_CHANGES)" ]; then \
+	    $(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) eco-signoff-here || status=1; \
+	fi; \
 	if [ -n "$(SIGNOFF_RECORD)" ]; then cp $(CLEAN_DIR)/runs/signoff.csv runs/signoff.csv || status=1; fi; \
 	exit $$status
 

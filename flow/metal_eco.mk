@@ -1,18 +1,22 @@
 # ============================================================================
-# metal_eco.mk : metal-only functional ECO on the routed release 1.2
+# metal_eco.mk : metal-only functional ECO on the routed release
 # ============================================================================
-# The fix's RTL and testbench changes are patches applied to a copy of the
-# sources. The patched RTL is synthesized with the release's script for the
-# equivalence proofs; the layout change itself is made with spare cells on
-# the routed database of release 1.2, which stays as it is.
+# A fix's RTL and testbench changes are patches in eco/, applied to a copy of
+# the sources. The patched RTL is synthesized with the release's script for
+# the equivalence proofs; the layout change itself is made with spare cells
+# on the routed database of the release, which stays as it is. The fix's
+# gates are listed in eco/*.eco, its own settings (join points, the spares
+# of the bad inputs) in eco/settings.mk, and its sign-off configuration is
+# signoff/its_$(ECO_NAME).toml. With no fix in eco/ the targets stop.
 
 # ---- fix -----------------------------------------------------------------------
 ECO_NAME     ?= eco1
 ECO_DIR      := $(BUILD)/$(ECO_NAME)
 ECO_SOURCE   := $(ECO_DIR)/src
 ECO_DESIGN   := $(ECO_DIR)/design.json
-ECO_PATCHES  := eco/rtl_mapti_intid.patch eco/tb_mapti_intid.patch
-ECO_CHANGES  := eco/mapti_intid.eco
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_CHANGES  := $(firstword $(wildcard eco/*.eco))
+ECO_CONFIG   := signoff/its_$(ECO_NAME).toml
 ECO_COPIED   := design.json $(wildcard rtl/*.sv tb/*.sv models/*.sv)
 ECO_PNR      := $(ECO_DIR)/pnr
 ECO_FINAL    := $(ECO_DIR)/final
@@ -20,6 +24,13 @@ RELEASE_DB      := $(call stage_db,final)
 RELEASE_NETLIST ?= $(BUILD)/its/final/$(TOP).v
 
 export ECO_CHANGES
+
+-include eco/settings.mk
+
+.PHONY: eco-defined
+eco-defined:
+	@test -n "$(ECO_CHANGES)" || { echo "no metal-only fix in eco/ (no .eco file)"; exit 1; }
+	@test -f $(ECO_CONFIG) || { echo "no sign-off configuration $(ECO_CONFIG) for the fix"; exit 1; }
 
 # The stages below run only in the release's build; the views and checks
 # of the ECO run in a second make with the ECO's build folder, in which
@@ -33,7 +44,7 @@ $(ECO_PNR):
 # The copy's own design.json keeps the relative paths for its bench; the
 # one beside it names the copy from the project's root for sign-off and the
 # flow.
-$(ECO_DIR)/source.sum: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+$(ECO_DIR)/source.sum: $(ECO_PATCHES) $(ECO_COPIED) FORCE | eco-defined
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(ECO_PATCHES) $(ECO_COPIED) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -119,18 +130,14 @@ $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DB)
 eco-final: $(ECO_FINAL_DB)
 
 # ---- join points of the fix ----------------------------------------------------------------
-# The nets of release 1.2's routed netlist where the new condition, a MAPTI
-# below INTID 8192, can join the decode state's logic by an OR; the
-# vectors hold the executor in its decode state for a quarter of them. The
-# opcode bits are MAPTI's, 0x0A, from bit 0 up.
-ECO_JOIN_CASE      := u_cmd_exec.state[0]=1 u_cmd_exec.state[1]=0 u_cmd_exec.state[2]=0 u_cmd_exec.state[3]=0 \
-                      u_cmd_exec.state[4]=0 u_cmd_exec.fetch_error_q=0
-ECO_JOIN_OPCODE    := 0 1 0 1 0 0 0 0
-ECO_JOIN_CONDITION := $(foreach bit,1 2 3 4 5 6 7 8,u_cmd_exec.opcode_q[$(shell expr $(bit) - 1)]=$(word $(bit),$(ECO_JOIN_OPCODE))) \
-                      u_cmd_exec.intid_q[13]=0 u_cmd_exec.intid_q[14]=0 u_cmd_exec.intid_q[15]=0
-
+# The nets of the release's routed netlist where the fix's new condition can
+# join the existing logic by an OR. The fix's settings give the state that
+# the vectors hold (ECO_JOIN_CASE, register=value) and the condition
+# (ECO_JOIN_CONDITION).
 .PHONY: eco-join-points
 eco-join-points: eco-synth
+	@test -n "$(ECO_JOIN_CASE)" -a -n "$(ECO_JOIN_CONDITION)" || \
+	    { echo "the fix's settings give no ECO_JOIN_CASE and ECO_JOIN_CONDITION"; exit 1; }
 	python3 $(FLOW_DIR)/eco_join_points.py $(RELEASE_NETLIST) $(ECO_DIR)/synth/$(TOP).v $(SLOW_LIBS) \
 	    --case $(ECO_JOIN_CASE) --condition $(ECO_JOIN_CONDITION) | tee $(ECO_PNR)/reports/join_points.txt
 
@@ -143,7 +150,7 @@ eco-paths: $(ECO_FINAL_DB)
 	    $(PNR_CMD) -log $(ECO_PNR)/paths.log $(FLOW_DIR)/metal_eco_paths.tcl
 
 # ---- picture of the ECO's wires ---------------------------------------------------------------
-ECO_PICTURE ?= doc/figures/its_eco1.png
+ECO_PICTURE ?= doc/figures/its_$(ECO_NAME).png
 
 .PHONY: picture-eco
 picture-eco: $(ECO_FINAL_DEF)
@@ -160,7 +167,7 @@ picture-eco: $(ECO_FINAL_DEF)
 ECO_SPARE_DB      ?= $(ECO_PNR)/final.odb
 ECO_SPARE_DIR     ?= $(ECO_PNR)/spares
 ECO_SPARE_BAD_DIR := $(ECO_SPARE_DIR)/eco_bad
-ECO_SPARE_UNUSED  := spare_12_NOR2x1_0
+ECO_SPARE_UNUSED  ?= spare_00_NOR2x1_3
 CHECK_SPARES_ECO = CHECK_DB=$(1) ECO_CHANGES=$(2) SPARE_REPORT=$(3) $(PNR_CMD) $(FLOW_DIR)/check_spares_eco.tcl
 
 # $(1) bad input, $(2) database, $(3) list of used spares, $(4) the miss it must give
@@ -177,7 +184,7 @@ define eco_spare_refusal
 endef
 
 .PHONY: eco-check-spares
-eco-check-spares:
+eco-check-spares: eco-defined
 	@test -f $(ECO_SPARE_DB) || { echo "MISS: no routed database of the fix at $(ECO_SPARE_DB)"; exit 1; }
 	mkdir -p $(ECO_SPARE_BAD_DIR)
 	$(call CHECK_SPARES_ECO,$(ECO_SPARE_DB),$(ECO_CHANGES),$(ECO_SPARE_DIR)/eco_routed.txt)
@@ -189,7 +196,7 @@ eco-check-spares:
 	$(call eco_spare_refusal,unused_listed,$(ECO_SPARE_DB),$(ECO_SPARE_BAD_DIR)/unused_listed.eco,$(ECO_SPARE_UNUSED) is listed as used)
 
 # ---- mask changes ------------------------------------------------------------------------
-# The GDS of release 1.2 and of the ECO are compared layer by layer, and
+# The GDS of the release and of the ECO are compared layer by layer, and
 # every base layer must come out unchanged. The comparison then runs on a
 # copy of the ECO's GDS with one spare moved by a site, which it must
 # refuse. Both GDS files are read as they stand, because a prerequisite on
@@ -197,11 +204,11 @@ eco-check-spares:
 ECO_GDS          := $(ECO_FINAL)/$(TOP).gds
 ECO_MASK_REPORT  := $(ECO_FINAL)/$(TOP)_mask_changes.txt
 ECO_MASK_DIR     := $(ECO_DIR)/masks
-ECO_MASK_MOVED   := spare_07_NOR2x1_0
+ECO_MASK_MOVED   ?= spare_00_NOR2x1_0
 MASK_DIFF         = $(GDS_CMD) $(FLOW_DIR)/mask_diff.py --threads 4
 
 .PHONY: eco-masks
-eco-masks:
+eco-masks: eco-defined
 	$(MASK_DIFF) $(FINAL_GDS) $(ECO_GDS) $(ECO_MASK_REPORT)
 	mkdir -p $(ECO_MASK_DIR)
 	$(MASK_DIFF) --move $(ECO_MASK_MOVED) $(ECO_GDS) $(ECO_MASK_DIR)/$(TOP)_moved.gds
@@ -244,7 +251,7 @@ eco-checks: eco-handoff
 # Sign-off of the ECO on the release's rebuilt database.
 eco-signoff-here: eco-handoff
 	status=0; \
-	$(SIGNOFF) run signoff/its_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its_eco1 || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its_$(ECO_NAME) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
@@ -260,19 +267,19 @@ else
 reset-x-routed: $(FINAL_NETLIST) $(SIM_CELLS)
 	@$(call sim_check,reset_x_routed,its_reset_x_tb,RESET X,-nospecify $(FINAL_NETLIST) $(SIM_CELLS) $(SIM_MACROS) $(RESET_X_TB))
 
-# ---- release 1.2's netlist against the fixed RTL ----------------------------------------
-# The proof must not pass: the routed netlist of release 1.2 still accepts a
-# MAPTI below the first LPI. The difference shows only after a command has
-# been fetched, so the proof finds no relation between the registers and
-# ends without an answer (exit 2) rather than with a trace; either verdict
-# refuses the netlist, and a shorter budget serves.
+# ---- the release's netlist against the fixed RTL ----------------------------------------
+# The proof must not pass, since the routed netlist of the release still
+# behaves as before the fix. A difference that shows only after a command
+# has been fetched leaves the proof without a relation between the
+# registers, so it may end without an answer (exit 2) rather than with a
+# trace; either verdict refuses the netlist, and a shorter budget serves.
 equivalence-release: $(RELEASE_NETLIST)
 	@if EQ_BUDGET_S=300 $(EQ_CMD) $(RELEASE_NETLIST) $(ITS_BUILD)/equivalence_release \
 	    > $(ITS_BUILD)/equivalence_release.log 2>&1; then \
-	    echo "the equivalence proof passed release 1.2's netlist against the fixed RTL"; exit 1; \
+	    echo "the equivalence proof passed the release's netlist against the fixed RTL"; exit 1; \
 	elif grep -q 'Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)' $(ITS_BUILD)/equivalence_release.log; then \
 	    grep -o 'Verdict: [A-Z ]*([^)]*)' $(ITS_BUILD)/equivalence_release.log; \
-	    echo "the equivalence proof refused release 1.2's netlist against the fixed RTL, as it must"; \
+	    echo "the equivalence proof refused the release's netlist against the fixed RTL, as it must"; \
 	else \
 	    tail -3 $(ITS_BUILD)/equivalence_release.log; echo "the equivalence proof ended without a verdict"; exit 1; \
 	fi
