@@ -36,7 +36,16 @@ if {abs($utilization - [setting CORE_UTILIZATION]) > 0.5} {
 }
 
 # ---- outline -----------------------------------------------------------------
+# The die and core are the fixed ones of the settings, to the database unit.
 set die [$block getDieArea]
+foreach {name box} [list DIE $die CORE $core] {
+    set width  [expr {double([$box dx]) / $dbu}]
+    set height [expr {double([$box dy]) / $dbu}]
+    if {abs($width - [setting ${name}_WIDTH]) > 0.0005 || abs($height - [setting ${name}_HEIGHT]) > 0.0005} {
+        flow_miss [format "%s %.3f x %.3f um, set to %s x %s um" [string tolower $name] $width $height \
+            [setting ${name}_WIDTH] [setting ${name}_HEIGHT]]
+    }
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - [setting CORE_ASPECT]) > 0.001} {
     flow_miss [format "outline %.4f:1, set to %s:1 with long edges south and north" $aspect [setting CORE_ASPECT]]

@@ -9,10 +9,12 @@ check_constrained
 flow_fail "constraints"
 
 # ---- outline -----------------------------------------------------------------
-# The core holds the synthesized cells and the macros at the starting
-# utilization. The die is an exact 1.5:1 rectangle, long edges north and
-# south. Core rows come in groups of eight (2.16 um), which puts the macros'
-# M4 pins on track wherever a macro is flush with the core edge.
+# The die and core are fixed by the settings, since the chip keeps the slot
+# of the 900 MHz grade. The die is an exact 1.5:1 rectangle, long edges north
+# and south, and the core height is a whole number of row groups (2.16 um),
+# which puts the macros' M4 pins on track wherever a macro is flush with the
+# core edge. The synthesized cells and the macros must fill the core to the
+# starting utilization within half a percent.
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite asap7sc7p5t]
     if {$found ne "NULL"} {
@@ -35,24 +37,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization [expr {[setting CORE_UTILIZATION] / 100.0}]
-set aspect      [setting CORE_ASPECT]
 set margin      [setting CORE_MARGIN]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set die_width   [setting DIE_WIDTH]
+set die_height  [setting DIE_HEIGHT]
+set core_width  [setting CORE_WIDTH]
+set core_height [setting CORE_HEIGHT]
 
-# The height is rounded to whole row groups, downwards where rounding up
-# would leave too little room between the core and the north edge.
-set exact_height [expr {(-$margin + sqrt($margin * $margin + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-foreach rounding {round floor} {
-    set core_height [expr {[tcl::mathfunc::$rounding [expr {$exact_height / $row_group}]] * $row_group}]
-    set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-    set die_width   [expr {$core_width + 2 * $margin}]
-    set die_height  [expr {round($die_width / $aspect * 1000) / 1000.0}]
-    if {$die_height - $core_height - $margin >= 1.0} break
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - [setting CORE_UTILIZATION]) > 0.5} {
+    error [format "utilization %.2f%% in the fixed core, outside %s%% +/- 0.5%%" $utilization [setting CORE_UTILIZATION]]
 }
-
-if {$die_height - $core_height - $margin < 1.0} {
-    error "no room above the core: die $die_width x $die_height, core $core_width x $core_height"
+if {abs($die_width / $die_height - [setting CORE_ASPECT]) > 0.001} {
+    error "die $die_width x $die_height is not [setting CORE_ASPECT]:1"
+}
+if {abs($core_height / $row_group - round($core_height / $row_group)) > 1e-6} {
+    error "core height $core_height is not a whole number of row groups"
 }
 
 initialize_floorplan -site asap7sc7p5t \

@@ -65,6 +65,11 @@ export RTL_FILES
 export CORE_UTILIZATION := 53
 export CORE_ASPECT      := 1.5
 export CORE_MARGIN      := 2.16
+# Outline of the 900 MHz grade (release 1.3), which the chip's slot keeps.
+export DIE_WIDTH        := 177.12
+export DIE_HEIGHT       := 118.08
+export CORE_WIDTH       := 172.8
+export CORE_HEIGHT      := 114.48
 export MACRO_KEEP_OUT   := 14
 export MACRO_HALO_X     := 0.108
 export MACRO_HALO_Y     := 0.54
@@ -176,7 +181,7 @@ unit-sizes: $(SYNTH_DIR)/synth.sum
 	UNIT_SIZES_REPORT=$(UNIT_SIZES) $(UNIT_SIZES_CMD) 2> $(SYNTH_DIR)/unit_sizes.log
 	python3 $(FLOW_DIR)/unit_sizes.py $(UNIT_SIZES)
 
-$(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_KEEP_OUT MACRO_HALO_X MACRO_HALO_Y REPLAY_OFFSET))
+$(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT CORE_WIDTH CORE_HEIGHT MACRO_KEEP_OUT MACRO_HALO_X MACRO_HALO_Y REPLAY_OFFSET))
 $(eval $(call stage_rule,pins,$(call stage_db,floorplan),$(PIN_ORDER),PIN_ORDER PIN_MACRO_MARGIN PIN_CENTRE_GAP))
 $(eval $(call stage_rule,taps,$(call stage_db,pins),,TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y))
 $(eval $(call stage_rule,pdn,$(call stage_db,taps),,$(PDN_SETTINGS)))
@@ -198,7 +203,8 @@ equivalence: $(call stage_db,repair)
 
 # ---- floorplan and scan targets on the placed design ----------------------------
 # The check runs on the placed design, then on a copy whose collection table
-# is turned R180, which it must refuse.
+# is turned R180 and on one whose die is taller than the fixed outline, both
+# of which it must refuse.
 CHECK_FIGURES := $(PNR_DIR)/reports/floorplan.txt
 
 check-floorplan: $(call stage_db,repair)
@@ -210,6 +216,14 @@ check-floorplan: $(call stage_db,repair)
 	    echo "check_floorplan passed a turned macro"; exit 1; \
 	else \
 	    grep MISS $(PNR_DIR)/check_turned.log; echo "check_floorplan refused the turned macro, as it must"; \
+	fi
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 119592 ) ;/' $(PLACE_DIR)/its.def > $(PLACE_DIR)/its_taller.def
+	! cmp -s $(PLACE_DIR)/its.def $(PLACE_DIR)/its_taller.def
+	@if CHECK_DEF=$(PLACE_DIR)/its_taller.def CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
+	    $(PNR_CMD) $(FLOW_DIR)/check_floorplan.tcl > $(PNR_DIR)/check_taller.log 2>&1; then \
+	    echo "check_floorplan passed a die taller than the fixed outline"; exit 1; \
+	else \
+	    grep MISS $(PNR_DIR)/check_taller.log; echo "check_floorplan refused a die taller than the fixed outline, as it must"; \
 	fi
 
 # ---- spare clusters ------------------------------------------------------------------
