@@ -81,11 +81,12 @@ export PIN_CENTRE_GAP   := 2
 # ---- taps and power grid -------------------------------------------------------
 export TAP_CELL     := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE := 25
-export PDN_M5_PITCH    := 10.8
-export PDN_M6_PITCH    := 5.4
-export PDN_TOP_PITCH   := 10.8
-export PDN_MACRO_PITCH := 2.7
-PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_PITCH PDN_MACRO_PITCH MACRO_HALO_X MACRO_HALO_Y
+export PDN_M5_PITCH     := 5.4
+export PDN_M6_PITCH     := 5.4
+export PDN_TOP_PITCH    := 10.8
+export PDN_MACRO_PITCH  := 2.7
+export PDN_REPLAY_PITCH := 1.35
+PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_PITCH PDN_MACRO_PITCH PDN_REPLAY_PITCH MACRO_HALO_X MACRO_HALO_Y
 
 # ---- scan ----------------------------------------------------------------------
 export SCAN_CHAINS_CLK  := 15

@@ -35,18 +35,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- macro grid --------------------------------------------------------------
 # Close M5 straps over every macro reach its M4 supply pins, whatever its
-# width, and join the core grid's M6.
+# width, and join the core grid's M6. The replay buffer draws almost the
+# power of a cache way on a tenth of its area, so its own grid has twice as
+# many straps.
+set replay_master fakeram_32x46
 set macro_masters {}
 foreach inst [all_macros] {
-    lappend macro_masters [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    if {$master ne $replay_master} {
+        lappend macro_masters $master
+    }
 }
 set halo_x [setting MACRO_HALO_X]
 set halo_y [setting MACRO_HALO_Y]
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
-    -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [setting PDN_MACRO_PITCH] -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+foreach {grid masters pitch} [list macros [lsort -unique $macro_masters] [setting PDN_MACRO_PITCH] \
+                                   replay $replay_master [setting PDN_REPLAY_PITCH]] {
+    define_pdn_grid -name $grid -macro -cells $masters \
+        -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.6
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 
