@@ -96,8 +96,8 @@ export SCAN_CHAINS_PCLK := 1
 # Mix, lattice and bounds are derived in the plan, section 13.
 export SPARE_PITCH           := 20
 export SPARE_DENSE_UNITS     := u_cmd_exec u_table_walk u_tracker u_regs
-export SPARE_DENSE_REGISTERS := 10
-export SPARE_FLAVOUR         := _ASAP7_75t_L
+export SPARE_DENSE_REGISTERS := 0
+export SPARE_FLAVOUR         := _ASAP7_75t_SL
 export SPARE_MIX             := INVx1 2 BUFx2 1 NAND2x1 3 NOR2x1 4 AO21x1 1 OA21x2 1 XOR2x2 5 SDFHx1 1
 export SPARE_TIE             := TIELOx1
 export SPARE_MACRO_CLEARANCE := 2
@@ -106,8 +106,8 @@ export SPARE_TRUNK_WIDTH     := 10
 export SPARE_TRUNK_LENGTH    := 40
 export SPARE_CLUSTER_WIDTH   := 3.0
 export SPARE_CLUSTER_HEIGHT  := 0.81
-export SPARE_BOUND           := 45
-export SPARE_CHANNEL_BOUND   := 80
+export SPARE_BOUND           := 29
+export SPARE_CHANNEL_BOUND   := 42
 SPARE_SETTINGS := SPARE_PITCH SPARE_DENSE_UNITS SPARE_DENSE_REGISTERS SPARE_FLAVOUR SPARE_MIX SPARE_TIE \
                   SPARE_MACRO_CLEARANCE SPARE_EDGE SPARE_TRUNK_WIDTH SPARE_TRUNK_LENGTH SPARE_CLUSTER_WIDTH \
                   SPARE_CLUSTER_HEIGHT
@@ -120,7 +120,7 @@ export PLACE_KEEP_REPAIR := 0
 export SIGNAL_LAYERS     := M2-M7
 export CLOCK_LAYERS      := M4-M7
 export PNR_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-export SETUP_MARGIN      := 0
+export SETUP_MARGIN      := 150
 
 # ---- stages --------------------------------------------------------------------
 PNR_DIR   := $(ITS_BUILD)/pnr
@@ -290,7 +290,7 @@ export FAST_LIBS
 # clock of the two write-heavy macros in section 7.3.
 export CLOCK_TRUNK_LAYERS  := M5-M7
 export CTS_MAX_SKEW        := 60
-export CTS_SETUP_MARGIN    := 20
+export CTS_SETUP_MARGIN    := 150
 export CTS_HOLD_MARGIN     := 8
 export MACRO_EARLY_CLOCK   := u_cmd_buf.u_mem u_replay_buf.u_mem
 export MACRO_CLOCK_ADVANCE := 30
@@ -302,7 +302,7 @@ cts: $(call stage_db,cts)
 
 # ---- global route --------------------------------------------------------------
 export ROUTE_ADJUSTMENT   := 0.25
-export ROUTE_SETUP_MARGIN := 10
+export ROUTE_SETUP_MARGIN := 150
 export ROUTE_HOLD_MARGIN  := 5
 
 $(eval $(call stage_rule,grt,$(call stage_db,cts),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN))

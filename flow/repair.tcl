@@ -11,6 +11,18 @@ flow_fail "constraints"
 set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_LAYERS]
 estimate_parasitics -placement
 
+# ---- spare flip-flops held through the repair ---------------------------------
+# The repair swaps a free spare flop to another threshold. The flops are
+# freed again after it, because a held flop stops the tree builder, and the
+# clock tree stage holds them once they hang on the tree.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        lappend spare_flops $inst
+    }
+}
+
 # ---- slew, load and fanout ---------------------------------------------------
 # The scan enable reaches every scan flip-flop and gets its buffer tree here.
 repair_design
@@ -20,6 +32,10 @@ repair_design
 # repair follows once more.
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_design
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+}
 
 # ---- legal placement ---------------------------------------------------------
 detailed_placement

@@ -14,9 +14,11 @@ proc center_of {inst} {
 }
 
 # ---- places kept free of spares ----------------------------------------------
-# Macros with their halos and the pin channels in front of macro pins (the
-# soft blockages), each with a clearance, and the channel of the clock
-# trunk from the clk pin northwards. Each is a box in um: x1 y1 x2 y2.
+# Macros with their halos, each with a clearance, and the channel of the
+# clock trunk from the clk pin northwards. Each is a box in um: x1 y1 x2 y2.
+# The pin channels in front of the macros are open to spares, because the
+# logic in them is farther than the reach bound from any cluster south of
+# the macro row.
 proc grown_box {box clearance} {
     return [list \
         [expr {[to_um [$box xMin]] - $clearance}] [expr {[to_um [$box yMin]] - $clearance}] \
@@ -34,10 +36,6 @@ proc spare_keep_outs {{clearance ""}} {
             lappend boxes [grown_box [$inst getBBox] $clearance]
         }
     }
-    foreach blockage [$block getBlockages] {
-        lappend boxes [grown_box [$blockage getBBox] $clearance]
-    }
-
     set core [$block getCoreArea]
     set ly [to_um [$core yMin]]
     set pin [[$block findBTerm clk] getBBox]
