@@ -13,13 +13,15 @@ proc miss {text} {
 
 # ---- cells -------------------------------------------------------------------
 # Placed cells without taps, row ends, fill and macros.
-set cells 0
-set slvt  0
+set cells   0
+set slvt    0
+set counted {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]] ||
         [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     incr cells
+    lappend counted $inst
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }
@@ -35,6 +37,32 @@ puts [format "SLVT cells            %7d  %5.1f%%  limit %s%%" $slvt $slvt_pct [s
 if {$slvt_pct > [setting SLVT_LIMIT_PCT]} {
     miss [format "SLVT share %.1f%% over %s%%" $slvt_pct [setting SLVT_LIMIT_PCT]]
 }
+
+# ---- leakage that the SLVT cells cost -----------------------------------------
+# Standard-cell leakage at the session's corner as built, and again with
+# every SLVT cell swapped for its LVT twin, which has the same footprint.
+# The swap, and the release of the spares' hold for it, stay in this
+# session. The figure is reported, not bounded.
+proc cell_leakage {} {
+    set power [sta::design_power [sta::cmd_corner]]
+    return [expr {[lindex $power 6] + [lindex $power 10] + [lindex $power 14]}]
+}
+
+set leakage_built [cell_leakage]
+foreach inst $counted {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L lvt_name]} continue
+    set twin [[ord::get_db] findMaster $lvt_name]
+    if {$twin eq "NULL"} {
+        miss "$name has no LVT twin"
+        continue
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+}
+set leakage_lvt [cell_leakage]
+puts [format "cell leakage          %7.3f mW  %.3f mW with every SLVT cell as LVT, %.3f mW for the SLVT cells" \
+    [expr {1e3 * $leakage_built}] [expr {1e3 * $leakage_lvt}] [expr {1e3 * ($leakage_built - $leakage_lvt)}]]
 
 # ---- late cell derate at the slow corner -------------------------------------
 # Read back from the timer through its own constraint writer, which joins
