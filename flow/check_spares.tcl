@@ -257,6 +257,116 @@ foreach region {core macro_row} bound [list [setting SPARE_BOUND] [setting SPARE
     }
 }
 
+# ---- spares within reach of one and of two fixes -------------------------------
+# The cells that one fix and two different fixes at one point need (plan,
+# section 13.1) are counted within the region's bound of every functional
+# cell. A cluster whose spares all lie within the bound counts whole; one
+# that straddles it counts spare by spare. The shares of the cells so
+# covered are reported, not bounded, for the core, the macro row and the
+# registers of the units where fixes are likeliest, with those registers
+# that lack two fixes' cells.
+proc need_of {name} {
+    set need {}
+    foreach {type count} [setting $name] {
+        dict set need $type $count
+    }
+    return $need
+}
+set needs [dict create one [need_of SPARE_ONE_FIX] two [need_of SPARE_TWO_FIXES]]
+set cluster_points {}
+foreach inst $spares {
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    set type [string map [list $flavour ""] [[$inst getMaster] getName]]
+    dict lappend cluster_points [scan $cluster %d] [concat $type [center_of $inst]]
+}
+set cluster_reach {}
+dict for {cluster points} $cluster_points {
+    lassign [dict get $centres $cluster] cx cy
+    set reach 0.0
+    set whole {}
+    foreach point $points {
+        lassign $point type x y
+        set reach [expr {max($reach, abs($x - $cx) + abs($y - $cy))}]
+        dict incr whole $type
+    }
+    dict set cluster_reach $cluster [list $cx $cy $reach $whole]
+}
+
+proc within_reach {x y bound} {
+    set within {}
+    dict for {cluster entry} $::cluster_reach {
+        lassign $entry cx cy reach whole
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance - $reach > $bound} continue
+        if {$distance + $reach <= $bound} {
+            dict for {type count} $whole {
+                dict incr within $type $count
+            }
+            continue
+        }
+        foreach point [dict get $::cluster_points $cluster] {
+            lassign $point type px py
+            if {abs($px - $x) + abs($py - $y) <= $bound} {
+                dict incr within $type
+            }
+        }
+    }
+    return $within
+}
+
+proc covers {within need} {
+    dict for {type count} $need {
+        if {![dict exists $within $type] || [dict get $within $type] < $count} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set fix_units [setting SPARE_DENSE_UNITS]
+set short {}
+set tally {}
+foreach group {core macro_row units} {
+    foreach key {cells one two} {
+        dict set tally $group/$key 0
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_spare $inst]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    lassign [center_of $inst] x y
+    set region [expr {$y > $row_bottom ? "macro_row" : "core"}]
+    set bound [setting [expr {$region eq "core" ? "SPARE_BOUND" : "SPARE_CHANNEL_BOUND"}]]
+    set within [within_reach $x $y $bound]
+    set groups [list $region]
+    if {[$master isSequential] && [lindex [split [$inst getName] .] 0] in $fix_units} {
+        lappend groups units
+    }
+    foreach group $groups {
+        dict incr tally $group/cells
+        foreach key {one two} {
+            if {[covers $within [dict get $needs $key]]} {
+                dict incr tally $group/$key
+            } elseif {$group eq "units" && $key eq "two"} {
+                lappend short [$inst getName]
+            }
+        }
+    }
+}
+foreach group {core macro_row units} {
+    set cells [dict get $tally $group/cells]
+    if {!$cells} {
+        spare_miss "no cell counted in the group $group"
+        continue
+    }
+    say [format "within reach %-9s of %5d cells: one fix %5.1f%%, two fixes %5.1f%%" $group $cells \
+        [expr {100.0 * [dict get $tally $group/one] / $cells}] [expr {100.0 * [dict get $tally $group/two] / $cells}]]
+}
+foreach name $short {
+    say "without two fixes within reach: $name"
+}
+
 if {$::flow_misses} {
     say "RESULT spares: $::flow_misses misses"
 } else {

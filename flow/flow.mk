@@ -106,8 +106,12 @@ export SPARE_TRUNK_WIDTH     := 10
 export SPARE_TRUNK_LENGTH    := 40
 export SPARE_CLUSTER_WIDTH   := 3.0
 export SPARE_CLUSTER_HEIGHT  := 0.81
-export SPARE_BOUND           := 29
-export SPARE_CHANNEL_BOUND   := 41
+export SPARE_BOUND           := 42
+export SPARE_CHANNEL_BOUND   := 43
+# Cells of the largest fix and of two different fixes of plan section 13.1,
+# the compare's result registered.
+export SPARE_ONE_FIX         := INVx1 3 BUFx2 1 NAND2x1 6 NOR2x1 13 AO21x1 3 OA21x2 2 XOR2x2 20 SDFHx1 1
+export SPARE_TWO_FIXES       := INVx1 5 BUFx2 2 NAND2x1 9 NOR2x1 15 AO21x1 4 OA21x2 3 XOR2x2 20 SDFHx1 2
 SPARE_SETTINGS := SPARE_PITCH SPARE_DENSE_UNITS SPARE_DENSE_REGISTERS SPARE_FLAVOUR SPARE_MIX SPARE_TIE \
                   SPARE_MACRO_CLEARANCE SPARE_EDGE SPARE_TRUNK_WIDTH SPARE_TRUNK_LENGTH SPARE_CLUSTER_WIDTH \
                   SPARE_CLUSTER_HEIGHT
@@ -688,7 +692,7 @@ check-trunk: $(TRUNK_REPORT)
 
 # ---- threshold mix, aging derate, utilization, cell count -------------------------------
 export SLVT_LIMIT_PCT              := 32
-export PLANNED_CELLS               := 35600
+export PLANNED_CELLS               := 35500
 export PLANNED_CELLS_TOLERANCE_PCT := 10
 CELLS_FIRST_ESTIMATE               := 50000
 export OCV_DERATE                  := 0.05
