@@ -9,7 +9,9 @@ The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a failing case, and the plan was changed. The
 table gives the failing case, its severity, the fix, and the test or run that
 covers it. Findings R1 to R12 come from the first review, C1 to C5 from a second
-reading of the plan, and M rows from the Murphi models.
+reading of the plan, and M rows from the Murphi models. Findings S1 to S4 come
+from the review of the 1.1 GHz speed grade (section 3), and V1 to V10 from
+the review of the plan as changed for it (section 4).
 
 2 Findings
 ==========
@@ -84,4 +86,92 @@ M6    minor    With a 4-bit epoch, an acknowledgment that     Stated in the spec
 M7    minor    A drain after a core reset ignores messages    Stated in the specification: a drain covers  message model (fault run reset_drain);
                sent before it, because the tracker was        only messages sent since the last core reset bench run core_reset
                cleared
+===== ======== ============================================== ============================================ ==========================================
+
+3 Review of the 1.1 GHz speed grade
+===================================
+
+Release 2.0 runs clk at 0.909 ns and holds the block's static drop to 1.5%
+per rail. Before design work on it, its limits were reviewed against the
+plan and the runs of release 1.3, hunting faults in the budgets and at mode
+changes. Each finding below was shown with a failing case, and the plan and
+the limits were changed. The grade changed no architecture, but it changed
+the plan's budgets, outline, power grid and spares, so the changed plan had
+a review of its own (section 4).
+
+===== ======== ============================================== ============================================ ==========================================
+ID    Severity Failing case                                   Fix                                          Covered by
+===== ======== ============================================== ============================================ ==========================================
+S1    major    The spares' reach bounds (45 and 80 um) rest   Reach derived again from release 2.0's own   spare check of the routed design at the
+               on 200 and 302 ps of slack at 1.111 ns; at     routed slack: SLVT spares, a cluster on      new bounds (29 and 41 um) in release run
+               0.909 ns both fall by 202 ps, leaving no wire  every lattice site, bounds 29 and 41 um,     whole10; derivation in plan section 13.3
+               for a fix, while the spare check, which        fix capacity stated                          with the slack of run s3 and of whole10
+               measures distance only, still passes
+S2    major    The chip grid keeps 1.5% of the 3% and the     Locked drop limit of 1.5% per rail, the      sign-off ir check in release run whole10
+               block dropped 1.49%; at 1.1 GHz the power      block's share; core M5 at 5.4 um and the
+               scales by 1.22, the block drops about 1.8%,    replay buffer's M5 at 1.35 um
+               and the two add to about 3.3%
+S3    major    Synthesis that upsizes for 0.909 ns fails the  Outline fixed at release 1.3's; speed from   floorplan check in CI (holds die, core
+               53 +/- 0.5% window beyond about 4,394 um2 of   threshold choice in the same footprints,     and window, refuses a taller die);
+               cells, and a larger outline breaks the die     placement and repair, not upsizing           sign-off die_area_um2 goal
+               goal of 20,915 um2 and the unchanged LEF
+S4    minor    A target listed under the three-attempt rule   Two outcomes only: signed off with nothing   verdict line of release run whole10 in
+               leaves the verdict open, and the release bars  pending, or not signed off with the item     its record
+               allow nothing open, so a pass with listed      pending and the README saying so
+               items cannot occur
+===== ======== ============================================== ============================================ ==========================================
+
+4 Review of the plan changed for 1.1 GHz
+========================================
+
+The plan as changed for release 2.0 was reviewed by one reader who had no
+part in it and was given only the requirements and the plan. The reader
+recomputed the changed budgets and derivations and reported the faults
+below, each with its failing case. None breaks a limit of the
+specification; most concern what the spare cells can still do at 0.909 ns.
+Where no change of the layout followed, the reason is given.
+
+===== ======== ============================================== ============================================ ==========================================
+ID    Severity Failing case                                   Fix, or the reason for none                  Covered by
+===== ======== ============================================== ============================================ ==========================================
+V1    major    A qualifying term on a ready needs about 50 ps The plan states that a fix on a path from an sign-off's slack lines of run whole10;
+               with no wire, and the input ports keep 43.8 to input port needs a change of the base layers plan section 13.3
+               44.8 ps; section 7.2 did not count the hold    in release 2.0; 7.2 now names both losses.
+               buffers behind the ports or the registers'     No reserve was made: the budgets and the
+               clock offset                                   least input delay of 0 are the
+                                                              specification's, and the port registers lie
+                                                              within 12.5 ps of the mean already
+V2    major    A 20-bit compare has six gate levels, about    A compare's result is always registered in a plan section 13.1; the flop of the mix
+               141 ps with the margin, more than the slack of a spare flop, so it times as a new path of a  (one in each cluster)
+               the paths it would join                        whole cycle
+V3    major    The plan claimed two fixes anywhere in the     The claim is replaced by measured shares:    own spare check, which reports the
+               core, but near the edges only three clusters   the spare check counts the spares within the shares and the registers that lack two
+               lie within reach, and two added states need    bound of every cell (99.3% of the core, all  fixes (run whole11); plan section 13.3
+               six AO21 where four clusters hold four         but ten registers of the control units, for
+                                                              two fixes). No clusters were added, since
+                                                              that changes the base layers of the signed
+                                                              release; the second AO21 can be built from
+                                                              two NAND2 and an INV
+V4    minor    The reach sum priced the wire out to the       The outbound wire costs 1.0 ps/um and the    own spare check at 42 and 43 um; plan
+               cluster at the spare's drive, and its 5 ps     margin is 7 ps; the bounds are taken from    section 13.3
+               margin is below the 6.6 ps by which the flow   release 2.0's own slack with that sum
+               reads the ports better than sign-off
+V5    minor    The macro-row bound used only the paths into   The macro row takes the lower of the paths   plan section 13.3
+               the macros, while the translation logic there  into the macros and the translation logic
+               kept 112.4 ps in run s3                        (163.4 ps on the release layout, 43 um)
+V6    minor    Section 6 read as a macro derate of 1.19 at SS Section 6 now says that the macros carry 10% sign-off's sdc check of the derates (10%
+               (5% + 10% + 4%), against 1.14 in section 7.1   in place of the 5%, as sign-off asks of      on instances with a typical view only)
+                                                              typical-only instances: 1.14 at SS
+V7    minor    The 179.39 x 119.59 um outline did not follow  Section 8.1 gives the rounding of the sizing run s0, floorplan report; plan section
+               from the sizing rule as written                rule: the core height is rounded down to     8.1
+                                                              row groups and the die height taken from its
+                                                              width
+V8    minor    The terms of the planned size summed to        The sum is stated; release 2.0's terms give  own cell check at 35,500 within 10%
+               35,870, not 35,600                             35,477, and the check holds 35,500
+V9    minor    The Liberty power per macro was given as 2.96  Corrected to 3.09 mW                         plan section 9
+               mW; the plan's own figures give 3.09 mW
+V10   minor    The reliability of the two-flop synchronizers  None: the kit's Liberty gives no figure for  open item in the README
+               at the shorter period was not derived; each    the resolution of its flops, so the
+               loses 202 ps of resolution time                reliability was not derived; a stage keeps
+                                                              about 800 ps of a cycle to resolve
 ===== ======== ============================================== ============================================ ==========================================

@@ -4,10 +4,12 @@ ITS command processor: integration
 
 The block ``its`` is handed to chip integration as a hard macro with its own
 timing views. It is flat, with nine SRAM macros inside, and is placed once in
-each I/O quadrant. The figures below are from the release run of release 1.2
-(run whole8 in runs/whole8.rst), which rebuilt the layout from a clean clone
-and signed it off. Release 1.3 is a metal-only fix of that layout, and
-section 11 gives what it changes.
+each I/O quadrant. Release 2.0 is the 1.1 GHz speed grade of the block, with
+clk at 0.909 ns at SS, in the outline and with the pins of release 1.3, the
+last of the 900 MHz grade. The figures below are from its release run, whole10,
+which rebuilt the layout from a clean clone and signed it off. Section 11
+gives what release 1.3 changed against release 1.2, and section 12 what
+release 2.0 changes for chip integration.
 
 1 Views
 =======
@@ -52,7 +54,10 @@ the functional views, they keep setup and hold arcs at the functional
 inputs, which in shift mode reach only data pins that scan_en deselects.
 
 The written constraints are flat and stand alone: they source no file.
-They carry the slow corner's derates (late cell derate 1.09 with the aging,
+From release 2.0 they set clk at 0.909 ns, and the views are written from
+them at that period. A timing model holds no clock period, so a chip top
+takes the period from ``its_func.sdc``. The constraints carry the slow
+corner's derates (late cell derate 1.09 with the aging,
 1.14 on the SRAM macros), so a session at FF must set the fast corner's
 own.
 
@@ -63,10 +68,12 @@ layout (section 9).
 ==================
 
 The die is 177.12 x 118.08 um (20,914 um2, 1.5:1), with the long edges south
-and north. The 679 signal pins are on M4 (212 pins, east and west edges) and
-M5 (467 pins, south edge). The order of the pins on each edge is given in
-``its.pins``, one interface a line, south and north from west to east, east
-and west from south to north.
+and north. The outline, the pins and their order are those of release 1.3,
+because the outline is fixed (plan, section 8.1), and the LEF is
+byte-identical to release 1.3's. The 679 signal pins are
+on M4 (212 pins, east and west edges) and M5 (467 pins, south edge). The
+order of the pins on each edge is given in ``its.pins``, one interface a
+line, south and north from west to east, east and west from south to north.
 
 ========= ========== =======================================================
 Edge      Layer      Interfaces in order
@@ -86,37 +93,50 @@ for each net, running north to south over the whole die. Signals use M1 to
 M7 only, and M8 and M9 carry power. A chip grid on M9 or above must connect
 to every strap.
 
-At the workload's activity the block draws 37.1 mW at TT, 33.1 mW of it in
-the macros at the figures that the specification gives for them. Its own
-static drop is 1.49% on VDD and 1.00% on VSS with every strap fed. The drops
-of the block and the chip grid add, so the chip grid above the block must
-keep its own drop within 1.5% of VDD, the rest of the 3% limit.
+At the workload's activity the block draws 45.16 mW at TT, 40.29 mW of it in
+the macros, which carry the power of their Liberty views and the
+specification's figure for each macro scaled to 1.1 GHz (1.47 mW for each
+256x64, 2.45 mW for the 64x256 and 0.62 mW for each smaller macro). The
+drops of the block and the chip grid add, and the specification allows 3%
+per rail for both. The block keeps 1.5% of it, and its own static drop is
+1.27% on VDD and 1.01% on VSS with every strap fed, both at the replay
+buffer (u_replay_buf). The chip grid above the block must keep its own drop
+within 1.5%, the rest of the 3%, as before.
+
+Inside the block the M5 straps are closer from release 2.0: 5.4 um over the
+core and 1.35 um over the replay buffer (plan, section 9). The M8 and M9
+straps and the supply pins are unchanged.
 
 4 Clocks
 ========
 
-clk (1.111 ns) enters at the south centre. Its tree reaches 7,044 sinks, the
-nine macro clock pins and the 30 spare flops included. Every clock net above
-the leaf buffers runs on M5 to M7, apart from the short pieces that reach a
-pin. u_cmd_buf and
-u_replay_buf are clocked about 45 ps earlier than the mean of the
-registers, and are the earliest sinks.
+clk (0.909 ns) enters at the south centre. Its tree reaches 7,065 sinks,
+the nine macro clock pins and the 51 spare flops included. Every clock net
+above the leaf buffers runs on M5 to M7, apart from the short pieces that
+reach a pin. The clock pins of u_replay_buf, u_dc_way0 and u_cmd_buf are
+clocked 32 to 35 ps before the mean of the registers, and u_replay_buf is
+the earliest sink.
 
-=================================== ==========================
-Figure at SS                        Value
-=================================== ==========================
-insertion delay, latest sink        243 ps
-mean insertion delay                216 ps
-skew over all sinks, macros in      53 ps
-clock trunk on M5 / M6 / M7         577 / 1,607 / 1,053 um
-=================================== ==========================
+The table below gives the figures of the tree at SS.
 
-The mesh node's port registers are balanced to the block's mean insertion
-delay, which the limit of 350 ps bounds. The timing views give the clock
-path from the clk pin to the registers (155 to 216 ps at SS and 90 to 131
-ps at FF, without derates, the earliest at the two macros), so a chip top
-that reads them sees the same arrival. pclk (10 ns) enters on the west edge
-and has a small tree of its own (52 to 57 ps at SS). The two clocks are asynchronous.
+==================================== ==========================
+Figure at SS                         Value
+==================================== ==========================
+insertion delay, with derates        236.7 ps
+mean clock arrival at the registers  201.3 ps
+skew over all sinks, macros in       46.9 ps
+clock trunk on M5 / M6 / M7          652.6 / 1,835.0 / 987.0 um
+==================================== ==========================
+
+The insertion delay and skew are those of the project's own clock check,
+and the mean arrival is sign-off's. The mesh node's port registers are
+balanced to the block's mean arrival, which the limit of 350 ps bounds.
+The timing views give the clock path from the clk pin to the registers
+(153 to 210 ps at SS and 92 to 125 ps at FF, without derates, the earliest
+at a macro), as ``make handoff-check`` read them in the release run, so a
+chip top that reads the views sees the same arrival. pclk (10 ns) enters
+on the west edge and has a small tree of its own (51 to 57 ps at SS). The
+two clocks are asynchronous.
 
 5 Port timing
 =============
@@ -126,7 +146,9 @@ The ready inputs of outgoing channels (redist_msg_ready, axi_awready,
 axi_wready, axi_arready) each pop a two-entry queue at the edge. The budgets
 below are the delays outside the block, counted from the mean clock arrival
 at the block's registers. In ``its_func.sdc`` they are set with a reference
-pin on a register of each interface, so they follow the tree.
+pin on a register of each interface, so they follow the tree. They are the
+same in ps as for the 900 MHz grade, so at 0.909 ns the paths inside the
+block have 202 ps less (plan, section 7.2).
 
 ================ ======= ========================================
 Interface        Clock   Input and output delay outside the block
@@ -148,9 +170,9 @@ rst_n (with clk) and presetn (with pclk) are asserted asynchronously and
 released through synchronizers in the block. The constraints bound each to
 its synchronizer with a maximum delay of one period of its clock. The timing
 views hold no such bound, since the timing model keeps no path exception,
-and give only the synchronizer's own recovery arc, which is about 150 ps
-(rst_n) and 35 ps (presetn) easier than the bound in flat timing. A chip top
-must therefore keep the bound from ``its_func.sdc``.
+and give only the synchronizer's own recovery arc. A chip top must
+therefore keep the bound from ``its_func.sdc``, which is 0.909 ns for rst_n
+from release 2.0.
 
 rst_n also resets the AXI4 manager, so the subordinate must reset its channel
 state with it. For 256 cycles after a core reset ends, msi_ready stays low,
@@ -214,8 +236,8 @@ the closing space that escape the names there.
 8 Spare cells
 =============
 
-The block carries 30 clusters of spare cells for fixes made in metal only,
-570 cells in all. Each cluster holds the cells below, tied low through its
+The block carries 51 clusters of spare cells for fixes made in metal only,
+969 cells in all. Each cluster holds the cells below, tied low through its
 own tie cell, with every output open. ``its_spares.txt`` lists every spare
 with its cell, location, orientation and cluster.
 
@@ -227,15 +249,14 @@ BUFx2        1      AO21x1       1      SDFHx1       1
 NAND2x1      3      OA21x2       1      TIELOx1      1
 ============ ====== ============ ====== ============ ======
 
-All spares are LVT (suffix ``_ASAP7_75t_L``) and carry the prefix
-``spare_`` and their cluster's number (``spare_07_XOR2x2_3``). The
-clusters lie on a lattice of about 38 x 33 um over the standard-cell area,
-with one more between them over the executor, the table walker, the
-tracker and the register file. None lies within 2 um of a macro or of a
-pin channel in front of macro pins, within 4 um of the core edge, or in the
-channel of the clock trunk north of the clk pin. No functional cell is more
-than 33 um from a spare of each kind, or 64 um in the pin channels of the
-north macro row.
+From release 2.0 all spares are SLVT (suffix ``_ASAP7_75t_SL``), in the
+footprints of the LVT spares of releases 1.2 and 1.3, and carry the prefix
+``spare_`` and their cluster's number (``spare_07_XOR2x2_3``). A cluster
+stands on every site of a lattice of 19.2 x 16.4 um over the core, the
+pin channels in front of the macros included. None lies within 2 um of a
+macro, within 4 um of the core edge, or in the channel of the clock trunk
+north of the clk pin. No functional cell is more than 22.0 um from a spare
+of each kind, or 19.6 um in the north macro row.
 
 The spare flops are scan flops on leaves of the clk tree, with their data,
 scan input and scan enable tied low, and they are on no scan chain. Spares
@@ -259,8 +280,8 @@ each library must be named for its mode and corner, and the cell holds
 every port of the netlist. For one input and one output of each interface
 and for both clocks, the arcs of the functional views are compared with
 flat timing of the routed block in functional mode at the same corner.
-They agree within 0.6 ps, except the late clock-to-output arcs at SS, which
-the view gives up to 2.0 ps later, because a top derates the whole arc as
+They agree within 0.9 ps, except the late clock-to-output arcs at SS, which
+the view gives up to 1.9 ps later, because a top derates the whole arc as
 cells (1.09) where the block derates its wires as nets (1.05).
 
 The shift views are compared in the same way with flat timing of the
@@ -271,35 +292,35 @@ scan_out[0] and scan_out[15], and one output of each interface, which
 toggles as its register shifts. The functional inputs are not compared,
 because scan_en deselects the data pins that they reach. The table below
 gives each difference, view less flat, as ``make handoff-check`` measured
-it on the release 1.2 layout, with ideal edges and with the drivers and
-loads of the constraints. The tolerance is 3 ps.
+it on the release 2.0 layout in the release run (whole10), with ideal edges
+and with the drivers and loads of the constraints. The tolerance is 3 ps.
 
 ======================================= ======= ======= ======= =======
 Arc (difference in ps)                  SS      SS      FF      FF
                                         ideal   driven  ideal   driven
 ======================================= ======= ======= ======= =======
-scan_in[0] setup                        0.0     -0.1    0.0     -0.1
-scan_in[0] hold                         0.0     +0.1    0.0     +0.1
-scan_in[15] setup                       0.0     -0.1    0.0     -0.1
-scan_in[15] hold                        0.0     +0.2    0.0     +0.2
-scan_out[0] latest                      +2.0    +2.0    +0.2    +0.3
-scan_out[0] earliest                    -0.1    -0.1    0.0     0.0
-scan_out[15] latest                     +0.2    +0.5    +0.1    +0.3
-scan_out[15] earliest                   -0.1    +0.1    0.0     +0.2
-msi_ready latest                        +1.3    +1.3    0.0     +0.1
+scan_in[0] setup                        0.0     0.0     0.0     0.0
+scan_in[0] hold                         0.0     +0.1    0.0     0.0
+scan_in[15] setup                       0.0     -0.1    0.0     -0.2
+scan_in[15] hold                        0.0     +0.2    0.0     +0.3
+scan_out[0] latest                      +1.9    +1.9    +0.2    +0.2
+scan_out[0] earliest                    -0.3    -0.3    -0.1    0.0
+scan_out[15] latest                     +0.5    +0.7    +0.1    +0.4
+scan_out[15] earliest                   0.0     +0.2    0.0     +0.3
+msi_ready latest                        +1.1    +1.1    0.0     +0.1
 msi_ready earliest                      0.0     0.0     0.0     +0.1
-axi_araddr[47] latest                   +1.1    +1.1    +0.2    +0.2
+axi_araddr[47] latest                   +1.0    +1.0    +0.2    +0.2
 axi_araddr[47] earliest                 0.0     0.0     -0.1    0.0
-redist_msg_data[0] latest               +1.2    +1.2    0.0     +0.1
-redist_msg_data[0] earliest             0.0     0.0     0.0     +0.1
-apb_prdata[0] latest                    +0.3    +0.6    +0.1    +0.3
-apb_prdata[0] earliest                  -0.1    +0.1    0.0     +0.2
+redist_msg_data[0] latest               +1.2    +1.2    +0.2    +0.3
+redist_msg_data[0] earliest             -0.2    -0.2    0.0     +0.1
+apb_prdata[0] latest                    +0.5    +0.7    +0.1    +0.5
+apb_prdata[0] earliest                  0.0     +0.2    -0.1    +0.2
 clk insertion, earliest                 0.0     0.0     0.0     0.0
 clk insertion, latest                   0.0     +0.3    0.0     +0.2
 clk minimum period                      0.0     0.0     0.0     0.0
-pclk insertion, earliest                0.0     -0.1    0.0     0.0
-pclk insertion, latest                  0.0     +0.6    0.0     +0.4
-pclk minimum period                     +0.1    +0.1    0.0     0.0
+pclk insertion, earliest                0.0     -0.4    0.0     -0.1
+pclk insertion, latest                  0.0     +0.9    0.0     +0.7
+pclk minimum period                     0.0     0.0     0.0     0.0
 ======================================= ======= ======= ======= =======
 
 
@@ -324,8 +345,9 @@ listed.
   estimate, derated by 10% at both corners and by the 4% aging on top at
   SS, and so is the earliest clock arrival in the views, which is at a
   macro clock pin.
-- The macro power is the specification's figure for each macro, not a
-  measurement, and the IR-drop figures rest on it.
+- The macro power is the Liberty power of the typical-only views with the
+  specification's figure for each macro, scaled to 1.1 GHz, added. It is
+  not a measurement, and the IR-drop figures rest on it.
 - The SRAM cells in the GDS are empty. The sign-off DRC and LVS checks ran
   on this GDS with those cells empty, so nothing inside a macro was checked.
 
@@ -335,9 +357,10 @@ listed.
 Release 1.3 is a metal-only fix of release 1.2: a MAPTI with an INTID below
 8192 now fails with COMMAND_OPERAND (section 7.3 of the specification). Four
 spare cells of clusters 7 and 12 were wired in, and 12 nets were routed
-again on M2 to M4 (plan, section 16). ``make eco-handoff`` writes its views
-into ``build/eco1/handoff/``, under the same names as release 1.2's, and
-``make handoff`` still writes release 1.2's. The table below gives what
+again on M2 to M4 (plan, section 16). At its commit 8e24279 (tag v1.3),
+``make eco-handoff`` writes its views into ``build/eco1/handoff/``, under
+the same names as release 1.2's, and ``make handoff`` writes release
+1.2's. The table below gives what
 changes for chip integration.
 
 ========================= ===================================================
@@ -370,3 +393,47 @@ V1 to V6 only. M5 to M7 and V4 to V6 change only where the old routes of two
 nets were removed, and no clock wire changes. The devices, V0, M1 and the
 power grid on V7, M8, V8 and M9 are unchanged, so a metal-only mask set of
 V1 to V6 and M2 to M7 builds release 1.3 on release 1.2's base layers.
+
+12 What changed for chip integration in release 2.0
+===================================================
+
+Release 2.0 is a new layout of the block at clk 0.909 ns, not a fix of
+release 1.3's layout. ``make handoff`` writes its views into
+``build/its/handoff/`` under the same names, and release 1.3 builds from its
+own commit. The behaviour at the ports and registers is that of release
+1.3, whose MAPTI rule is now part of the RTL. The table below gives what
+changes for chip integration.
+
+========================= ===================================================
+View                      Release 2.0 against release 1.3
+========================= ===================================================
+its.lef, its.pins         byte-identical: outline, pins, obstructions and pin
+                          order are unchanged
+its_func.sdc              clk at 0.909 ns; the bounds of rst_n and of the APB
+                          request crossing are one clk period, 0.909 ns; the
+                          port budgets and the pclk constraints are unchanged
+its_shift.sdc             shifted at 10 ns as before; the bounds of rst_n and
+                          of the APB request crossing are one shift period,
+                          10 ns (see below)
+its.gds                   new: every layer, with denser M5 straps inside the
+                          block and the same M8 and M9 straps
+its.v                     new: synthesized at high effort and repaired at
+                          0.909 ns, with more SLVT cells of the same
+                          footprints and 1,157 hold buffers (880 before)
+its_SS.spef, its_FF.spef  new
+timing views (4)          new, written at clk 0.909 ns
+its_spares.txt            51 clusters of SLVT spares, none used
+its_scan_chains.txt       new order: the chains are stitched again on the
+                          new layout, in the same format
+its_clock_trunk.txt       new figures, with every trunk wire on M5 to M7
+========================= ===================================================
+
+The port budgets outside the block are unchanged in ps (section 5), so the
+neighbours' paths need no change. Each reset and crossing bound is now one
+period of its clock in the mode. In shift mode the constraints therefore
+bound the reset and crossing paths by one shift period (10 ns), where
+1.111 ns was written up to release 1.3, so a chip top that times scan
+shift with ``its_shift.sdc`` sees those paths relaxed. The block's share
+of static drop is 1.5% per rail, and the chip grid keeps the other 1.5%
+(section 3). The SLVT cells add leakage, which the power of section 3
+includes.

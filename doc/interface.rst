@@ -30,7 +30,7 @@ outgoing channels (``redist_msg_ready``, ``axi_awready``, ``axi_wready``,
 ================== ===== ===== ========================================================
 Port               Dir   Bits  Function
 ================== ===== ===== ========================================================
-clk                in    1     core clock, 1.111 ns
+clk                in    1     core clock, 0.909 ns (1.1 GHz)
 rst_n              in    1     core reset, active low, asynchronous
 pclk               in    1     APB clock, 10 ns, asynchronous to clk
 presetn            in    1     APB reset, active low, asynchronous

@@ -13,9 +13,11 @@ placed on the die, one for each quadrant, and each can reach every
 redistributor.
 
 The block is one flat level named ``its`` (top module ``its``), built on ASAP7
-with LVT and SLVT cells and nine single-port SRAM macros. The core clock runs at
-1.111 ns at the slow corner (SS, 0.63 V, 100 C) with the long-life derate, and
-the APB register port runs at 100 MHz on an asynchronous clock. The planned size
+with LVT and SLVT cells and nine single-port SRAM macros. From release 2.0 the
+core clock runs at 0.909 ns (1.1 GHz) at the slow corner (SS, 0.63 V, 100 C)
+with the long-life derate. Releases 1.0 to 1.3 were the 900 MHz grade, at
+1.111 ns, and section 17 gives what the faster grade changed. The APB register
+port runs at 100 MHz on an asynchronous clock. The planned size
 is about 35,000 placed standard cells: the first estimate of 50,000 was
 corrected to 40,000 at RTL freeze and to 35,000 in release 1.1, which adds
 fewer repair and hold buffers (section 12). What is seen at the ports and registers
@@ -196,7 +198,7 @@ in both modes.
 ======= ======= ====== ========== ======================================
 Mode    Clock   Port   Period     Case analysis
 ======= ======= ====== ========== ======================================
-func    clk     clk    1.111 ns   scan_en = 0, scan_mode = 0
+func    clk     clk    0.909 ns   scan_en = 0, scan_mode = 0
 func    pclk    pclk   10 ns
 shift   clk     clk    10 ns      scan_en = 1, scan_mode = 1
 shift   pclk    pclk   10 ns
@@ -204,8 +206,9 @@ shift   pclk    pclk   10 ns
 
 Uncertainty is 33 ps for setup and 8 ps for hold. Every mode and corner carries
 5% early and late derates on cells and nets. At SS a further 4% is added to the
-late cell derate for aging, and the typical-only macros carry 10% more, with the
-aging on top at SS.
+late cell derate for aging. The typical-only macros carry 10% in place of the
+5%, as sign-off asks of instances with a typical view only, with the aging on
+top at SS, so their late derate is 1.14 at SS.
 
 The clk tree is rooted at the south-centre pin. Everything above the leaf
 buffers is routed on M5 to M7 under a non-default rule. The nine macro clock
@@ -217,8 +220,10 @@ the test enable on scan_en.
 Each reset is asynchronous in assertion and synchronous in release, through
 its_reset_sync. Functional flops use synchronous reset from the synchronized
 signal, because the kit's scan flops have no asynchronous reset. rst_n and
-presetn are bounded by set_max_delay to their synchronizers (1.111 ns and
-10 ns) with the hold check removed.
+presetn are bounded by set_max_delay to their synchronizers with the hold
+check removed. Each bound is one period of the reset's own clock, taken from
+the period in the constraints (0.909 ns and 10 ns), so it follows a change of
+the clock.
 
 7 Timing budgets
 ================
@@ -226,24 +231,27 @@ presetn are bounded by set_max_delay to their synchronizers (1.111 ns and
 7.1 Stage budgets at SS
 -----------------------
 
-The budgets below are for the slow corner, with a late derate of 1.09 on cells
-(5% OCV and 4% aging), 1.05 on nets and 1.14 on the macros (10% typical view and
-4% aging).
+The budgets below are for the slow corner at the clock of release 2.0, with a
+late derate of 1.09 on cells (5% OCV and 4% aging), 1.05 on nets and 1.14 on
+the macros (10% typical view and 4% aging). The flop setup, clock to output
+and margin are those of the 900 MHz grade.
 
 ===================================== ============ ===================================
 Item                                  Value        Derivation
 ===================================== ============ ===================================
-period                                1,111 ps
+period                                909 ps       1.1 GHz
 setup uncertainty                     33 ps
-usable cycle                          1,078 ps     1,111 - 33
+usable cycle                          876 ps       909 - 33
 macro clock to output, derated        249 ps       218 x 1.14
 macro setup, derated                  57 ps        50 x 1.14
-S1 logic after the macro read         about 770 ps 1,078 - 249 - flop setup and margin
-S0 logic into the macros              about 950 ps 1,078 - 57 - flop clock to output
+S1 logic after the macro read         about 570 ps 876 - 249 - flop setup and margin
+S0 logic into the macros              about 750 ps 876 - 57 - flop clock to output
 ===================================== ============ ===================================
 
-The translation cache's tag compare and way select therefore fit in S1 with
-margin. The spare pipeline stage stays unused.
+The translation cache's tag compare and way select still fit in S1 with
+margin. Release 1.3's layout, timed at 0.909 ns, keeps 205 ps of slack on the
+paths from the macros' read data (section 17.1). The spare pipeline stage
+stays unused.
 
 7.2 Port budgets
 ----------------
@@ -256,11 +264,21 @@ pop a two-entry queue at the edge.
 =============== ========= ============================================
 Interface       Budget    Inside the block
 =============== ========= ============================================
-MSI             445 ps    1,111 - 445 - 33 = 633 ps
-AXI4            500 ps    1,111 - 500 - 33 = 578 ps
-redistributor   610 ps    1,111 - 610 - 33 = 468 ps
+MSI             445 ps    909 - 445 - 33 = 431 ps
+AXI4            500 ps    909 - 500 - 33 = 376 ps
+redistributor   610 ps    909 - 610 - 33 = 266 ps
 APB             4 ns      10,000 - 4,000 - 33 = 5,967 ps (pclk)
 =============== ========= ============================================
+
+The budgets outside the block are the same in ps as for the 900 MHz grade.
+They are set by the neighbours' wires and registers, whose timing does not
+scale with this block's clock, so the whole 202 ps of the shorter period
+comes out of the paths inside the block. From the figures in the table,
+an input path also loses the hold buffers that stand behind its port,
+because the least input delay is 0, and the offset of its register's
+clock from the mean arrival. Release 1.3 timed at 0.909 ns lost 31 to
+87 ps and 43 to 51 ps to these (section 17.1); release 2.0's port
+registers lie within 12.5 ps of the mean (sign-off's port skew).
 
 7.3 Insertion delay and skew
 ----------------------------
@@ -273,8 +291,9 @@ the tree builder.
 The write data of u_cmd_buf and u_replay_buf comes from registers close by,
 through little or no logic, and a macro input needs 50 ps of hold. An
 earlier macro clock adds to that hold slack and takes the same from the
-setup slack of the macro's inputs, which is at least 428 ps for these two
-macros, and adds it to the cycle of their read data. The tree builder
+setup slack of the macro's inputs, which was at least 428 ps for these two
+macros at 1.111 ns and so about 226 ps at 0.909 ns, and adds it to the cycle
+of their read data. The tree builder
 balances each macro to the registers through a branch of buffers that
 serve the macro alone. For these two macros the clock tree stage takes the
 buffers of that branch above the leaf buffer out, top first, until the
@@ -286,25 +305,40 @@ buffer gives 20 to 30 ps. The skew over all sinks then stays within the
 ----------------
 
 The repairs of the layout keep margins on top of the 8 ps hold and 33 ps
-setup uncertainty and the derates, because they time estimated parasitics.
-Each margin covers how much the stage's estimate was seen to read better
-than the extracted routed design, over the endpoints that the stage
-repaired (run causes1, on the layout of release 1.0).
+setup uncertainty and the derates. The table below gives them from release
+2.0.
 
 ================= ====== ========= =============================================
 Stage             Hold   Setup     Derivation
 ================= ====== ========= =============================================
-placement         none   0 ps      ideal clocks; later stages repair again
-clock tree        8 ps   20 ps     hold estimate at most 7.5 ps optimistic;
-                                   setup is repaired again at global route
-global route      5 ps   10 ps     hold estimate at most 4.9 ps optimistic;
-                                   setup estimate never optimistic
+placement         none   150 ps    setup reserve for metal-only fixes
+clock tree        8 ps   150 ps    hold estimate at most 7.5 ps optimistic;
+                                   setup reserve for metal-only fixes
+global route      5 ps   150 ps    hold estimate at most 4.9 ps optimistic;
+                                   setup reserve for metal-only fixes
 ECO (extracted)   2 ps   5 ps      sign-off read the worst hold endpoints
                                    0.1 to 0.4 ps lower than the flow
 ================= ====== ========= =============================================
 
-No endpoint comes within 150 ps of failing setup, so the setup margins
-add no cell.
+The hold margins are unchanged. Each covers how much the stage's hold
+estimate was seen to read better than the extracted routed design, over the
+endpoints that the stage repaired (run causes1, on the layout of release
+1.0), and nothing in that comparison depends on the clock period. The ECO
+stage times the extracted layout, so its 5 ps of setup margin stays as well.
+
+Up to release 1.3 the setup margins were 0, 20 and 10 ps, derived in the
+same way as the hold margins, and no endpoint came within 150 ps of
+failing setup, so they added no cell. At 0.909 ns the control units keep
+far less, and a metal-only fix needs a reserve of slack on the paths that
+it joins (section 13.3). The reserve is set at 150 ps for
+the executor, the walker, the tracker and the register file. The repair
+cannot target a reserve by unit, so the margin applies to every path, and
+each path gets it where the repair can reach it. The port paths cannot
+reach it within their budgets and keep what the repair leaves them. The
+repair works largely by choosing SLVT cells of the same footprints, which
+make up 11.4% of the placed cells of release 2.0 against 1.2% of run s1,
+built without the margin (section 17.3), and cost 0.268 mW of leakage at SS
+(section 17.4). A margin of 200 ps made the repair worse on most units.
 
 7.5 Flat timing
 ---------------
@@ -319,14 +353,37 @@ session for each mode and corner, and no timing across a hierarchy arises.
 8.1 Outline
 -----------
 
-The outline is a 1.5:1 rectangle with its long edges south and north, sized for
-53% utilization of cells and macros at the floorplan:
+The outline is a 1.5:1 rectangle with its long edges south and north. Up to
+release 1.3 it was sized from the synthesized area for 53% utilization of
+cells and macros at the floorplan:
 
     core area = (standard-cell area + macro area) / 0.53
     width = sqrt(1.5 x core area), height = width / 1.5
 
-The macros total 6,189 um2. The figures of the first synthesis are in section
-12.
+The macros total 6,189 um2. From release 2.0 the outline is fixed at release
+1.3's, because the block's slot in the chip and the locked die goal of
+20,915 um2 do not change with the clock. The table below gives it.
+
+=============== ===================== ===========
+Item            Size (um)             Area (um2)
+=============== ===================== ===========
+die             177.12 x 118.08       20,914
+core            172.8 x 114.48        19,782
+=============== ===================== ===========
+
+The floorplan stage keeps the die and the core as settings and stops when
+the cells and macros fill that core outside 53 +/- 0.5%. The standard-cell
+area at the floorplan can therefore grow only to about 4,394 um2 (0.535 x
+19,782 - 6,189), against the 4,295 um2 of release 1.3. Synthesis at 0.909 ns
+gives 4,234 um2 at medium effort, which fills 52.69%, and fills 52.65% at
+the high effort that the flow uses. The sizing rule above rounds the core
+height down to whole row groups of 2.16 um and takes the die height from
+the die width, so at medium effort it gave a core of 175.07 x 112.32 um and
+a die of 179.39 x 119.59 um (21,453 um2), over the die goal (the first
+floorplan at 0.909 ns, run s0). The speed therefore comes from the choice of threshold
+voltage and from repair after placement, not from upsizing at synthesis.
+The floorplan check holds the die, the core and the utilization window, and
+refuses a copy with a taller die.
 
 8.2 Regions
 -----------
@@ -368,32 +425,60 @@ presetn on the west edge.
 9 Power
 =======
 
-Signals use M1 to M7. VDD and VSS use M1 and M2 rails, sparse M5 and M6 straps
-that reach the macros' M4 pins, and M7, M8 and M9 straps. The block's supply
-pins are its M9 straps. Static drop must stay within 3% per rail, with 1.2 mW
-for each 256x64, 2 mW for the 64x256 and 0.5 mW for each smaller macro added to
-the workload's power: 10.2 mW of macro power in all.
+Signals use M1 to M7. VDD and VSS use M1 and M2 rails, M5 and M6 straps that
+reach the macros' M4 pins, and M7, M8 and M9 straps. The block's supply pins
+are its M9 straps, 16 for each net. The specification limits static drop to
+3% per rail, and the drops of the block and of the chip grid above it add, so
+the block keeps 1.5% per rail and the chip grid the other 1.5%.
+
+The drop is solved at the workload's power with the specification's macro
+power added. For release 2.0 that power is scaled from 900 MHz by 1100/900:
+1.47 mW for each 256x64, 2.45 mW for the 64x256 and 0.62 mW for each smaller
+macro, 12.51 mW in all (10.2 mW up to release 1.3).
 
 The straps are listed below. Pitches are for one net, and VDD and VSS
 alternate.
 
-======= ========== ========== ========== =========================
+======= ========== ========== ========== ================================
 Layer   Direction  Width (um) Pitch (um) Purpose
-======= ========== ========== ========== =========================
+======= ========== ========== ========== ================================
 M1, M2  horizontal 0.018      row height cell rails
-M5      vertical   0.12       10.8       rails to M6
+M5      vertical   0.12       5.4        rails to M6
 M5      vertical   0.12       2.7        over macros, to M4 pins
+M5      vertical   0.12       1.35       over u_replay_buf, to M4 pins
 M6      horizontal 0.288      5.4        macros and rails to M7
 M7      vertical   0.544      10.8       to M8
 M8      horizontal 1.6        10.8       to M9
 M9      vertical   1.6        10.8       supply pins
-======= ========== ========== ========== =========================
+======= ========== ========== ========== ================================
 
 The M6 pitch is set by the smallest macro. At a pitch of 10.8 um at most one
 VDD strap crossed the 11.2 um tall replay buffer, which then saw 4.15% of drop
-(whole run whole1). At 5.4 um two cross it, and with the M7 to M9 pitch
-halved as well the drop is 1.50% on VDD and 1.01% on VSS (run r06,
-runs/ir.rst).
+(run whole1). At 5.4 um two cross it, and with the M7 to M9 pitch halved as
+well the drop was 1.50% on VDD and 1.01% on VSS at 900 MHz (run r06).
+
+At 1.1 GHz the grid of release 1.3 dropped 1.82% on VDD and 1.22% on VSS on
+the layout of trial run s1, worst at the replay buffer, with 45.02 mW at the
+workload at TT, 40.29 mW of it in the macros. Sign-off charges every fakeram
+3.09 mW of Liberty power whatever its size ((40.29 - 12.51) / 9), besides the
+figure above,
+so the replay buffer draws 3.71 mW on 68 um2, about eight times the power
+density of a cache way (4.56 mW on 702 um2). Its M4 supply pins reach the
+grid only through the M5 straps over it, and at 2.7 um only two VDD straps
+cross the 6.08 um wide macro. Its power density, not the M6 pitch alone,
+therefore sets its drop. The replay buffer gets a macro grid of its own with
+M5 at 1.35 um, so that four VDD and five VSS straps cross it. The core M5
+pitch is halved to 5.4 um for two smaller hot spots at macro corners, where
+the core straps stop at the macro halo and the cell rails run up to 10 um to
+the next strap (1.37% in the pin channel beside u_dc_way1, 1.24% at the
+north-east corner of u_cmd_buf).
+
+The redrawn grid drops 1.26% on VDD and 1.01% on VSS on the same layout (run
+ir-B), for 2.5% more of the M5 tracks, 0.2% more of M6 and none above. Two
+more M6 pairs across the replay buffer's rows would give 1.06% and 0.71%,
+but take 1.3% more of the M6 tracks in the south band, where the MSI and
+AXI pins come in, and are left out. The power and drop figures rest on the
+typical-only fakeram views and are estimates.
 
 10 Test
 =======
@@ -515,21 +600,22 @@ of the block gives 29,060 standard cells.
 The layout adds buffers at each stage. The table below counts the standard
 cells of each stage's database without taps, row ends and fill, in run r20
 (the layout of release 1.2), run r18 (release 1.1, run whole6) and run
-whole3 (release 1.0).
+whole3 (release 1.0). The column of release 2.0 holds the routed count of
+its release run, whole10.
 
-===================== ======== ======== ======== ==========================================
-Stage                 1.0      1.1      1.2      Added in 1.1, or in 1.2 where marked
-===================== ======== ======== ======== ==========================================
+===================== ======== ======== ======== ======== ==========================================
+Stage                 1.0      1.1      1.2      2.0      Added in 1.1, or in 1.2 where marked
+===================== ======== ======== ======== ======== ==========================================
 synthesis             29,060   29,060   29,060
-spare clusters                          29,614   570 spare and tie cells (1.2), after 16
-                                                 constant drivers of the scan outputs went
-placement and repair  34,021   32,510   33,072   3,734 slew and load buffers, 173 setup
-                                                 buffers, 64 behind tie cells, gates rebuilt
-clock tree            38,492   34,112   34,799   341 clock buffers, about 600 port buffers,
-                                                 216 slew, 127 setup and 713 hold buffers
-global route          39,052   34,504   35,047   340 hold and 52 slew buffers
-routed, after the ECO 39,098   34,505   35,050   1 hold buffer
-===================== ======== ======== ======== ==========================================
+spare clusters                          29,614            570 spare and tie cells (1.2), after 16
+                                                          constant drivers of the scan outputs went
+placement and repair  34,021   32,510   33,072            3,734 slew and load buffers, 173 setup
+                                                          buffers, 64 behind tie cells, gates rebuilt
+clock tree            38,492   34,112   34,799            341 clock buffers, about 600 port buffers,
+                                                          216 slew, 127 setup and 713 hold buffers
+global route          39,052   34,504   35,047            340 hold and 52 slew buffers
+routed, after the ECO 39,098   34,505   35,050   35,578   1 hold buffer
+===================== ======== ======== ======== ======== ==========================================
 
 In release 1.0 the placer's own repair passes kept 5,206 buffers and
 inverters, made on wires estimated while the cells were still spreading, and
@@ -543,14 +629,27 @@ From the units, the planned size is therefore 29,000 synthesized cells, plus
 buffers, 350 clock buffers, 250 slew and 100 setup buffers after the tree,
 about 1,100 hold buffers (600 behind input ports, 300 at macro inputs, 100 on
 scan links and 100 elsewhere) and, from release 1.2, 570 spare and tie cells
-(section 13), or about 35,600 placed cells. The project's own cell check
-holds the placed count to 35,600 within 10%.
+(section 13). These terms sum to 35,870, which up to release 1.3 was written
+as about 35,600, the figure that the cell check held to within 10%.
+
+In release 2.0 the spare stage places 51 clusters instead of 30, which is
+969 spare and tie cells instead of 570 (section 13.3), and the repair keeps
+a setup margin of 150 ps (section 7.4), which it meets largely with SLVT
+cells of the same footprints rather than with added buffers. Release 2.0
+places 528 cells more than release 1.2: synthesis at high effort gives 852
+cells fewer (28,208), the spare stage 399 more, hold repair 277 more (1,157
+hold buffers) and the repair's setup margin about 700 more. With release
+2.0's terms, 28,208 synthesized cells and 969 spare and tie cells, the
+planned size is 35,477, about 35,500, and the cell check holds the placed
+count to 35,500 within 10%. Release 2.0 places 0.2% more.
+
 The locked cell ceiling of 80,000 was set at twice the earlier planned size
 of 40,000 and still holds.
 
 At 96 entries the cells take 4,290 um2 and the macros 6,189 um2, so the core
 is 172.7 x 114.5 um at 53.0% utilization. The north macro row needs 165.7 um,
-so the core keeps about 7 um of margin in width.
+so the core keeps about 7 um of margin in width. Release 2.0 keeps this
+core (section 8.1).
 
 13 Spare cells
 ==============
@@ -580,18 +679,24 @@ qualifying term and mux         2     1     2      0     1     1     0     0
 two fixes at once (largest)     5     2     9      15    4     3     20    2
 =============================== ===== ===== ====== ===== ===== ===== ===== =====
 
-The last row takes, for each kind, the largest sum over two of the fixes,
-with one flop more for a compare whose result must be registered. The pool
+The last row takes, for each kind, the largest sum over two different
+fixes, with one flop more for the compare. A compare's six gate levels do
+not fit in the slack of the paths it would join at 0.909 ns, so from
+release 2.0 its result is always registered in a spare flop: the compare
+then times as a new path of a whole cycle, and the registered result joins
+the logic through one or two gates. The largest single fix is the compare,
+with the cells of an added state where they are more. The pool
 must hold this near any place where two such fixes meet, which is 60 cells.
 
 13.2 Cell mix
 -------------
 
 Each cluster holds a quarter of that need, rounded up, so that the four
-clusters around any point of the units where fixes are likeliest hold two
-fixes (section 13.3). The cells are the kinds and drive strengths that the
-design uses most, all LVT, which is 99% of its cells. The table below gives
-one cluster.
+clusters around any point of the core hold two fixes (section 13.3). The
+cells are the kinds and drive strengths that the design uses most. From
+release 2.0 they are SLVT, in the same footprints as the LVT spares of
+releases 1.2 and 1.3, because a fix must fit in the smaller slack of the
+0.909 ns clock (section 13.3). The table below gives one cluster.
 
 ============ ====== =====================================================
 Cell         Count  Use
@@ -615,53 +720,130 @@ uses most.
 ----------------------
 
 A fix joins a path of its unit, so a spare is useful only as far from the
-logic as that path's setup slack allows. The worst setup slack at SS with
-aging over the paths into and out of the registers of the executor, the
-walker, the tracker and the register file is 202 ps on the layout of
-release 1.1 and 200 ps on that of release 1.2 (flow timing on their
-extracted parasitics). A fix of three gate
-levels costs about 80 ps there (about 25 ps a gate at SS, times the late
-derate of 1.09), and 20 ps is kept as the margin of the clock tree stage.
-That leaves 102 ps for the wire from the logic out to the cluster and back.
+logic as that path's setup slack allows. The reach below is derived for
+release 2.0. Up to release 1.3 the same sum gave 45 um from 200 ps of slack
+and 80 um from 302 ps at the macro inputs, and at 0.909 ns both slacks would
+fall by 202 ps, which leaves no wire for a fix.
+
+The table below gives the delay of the gates of a fix, from the kit's SS
+Liberty at 10 ps of input slew and 1.44 fF of load, without derates.
+
+============ ========== ========== ====================
+Cell         LVT (ps)   SLVT (ps)  Load slope (ps/fF)
+============ ========== ========== ====================
+NAND2x1      17.3       14.7       5.1 LVT, 4.3 SLVT
+AO21x1       23.6       19.2
+NOR2x1       15.6       12.5
+============ ========== ========== ====================
+
+A fix of three gate levels costs about 25 ps a gate in LVT, times the late
+derate of 1.09, so 82 ps, taken as 80 ps. In SLVT it costs about 0.83 of
+that, 68 ps. A metal-only fix is timed on the extracted layout, where the
+flow read the worst port path 6.6 ps better than sign-off on the release
+layout (50.4 against 43.8 ps), so it keeps 7 ps of margin where releases
+1.2 and 1.3 kept the clock tree stage's 20 ps.
 
 An ECO wire on M2 to M4 has about 0.18 fF/um (0.154 to 0.189) and 34
-ohm/um. An x1 gate of the mix drives 5.1 ps/fF at SS, so the wire costs
-5.1 x 0.18 x 1.09 = 1.0 ps/um of driven length, plus a distributed term
-of 0.38 rc, about 0.0024 ps/um2 times the length squared. Two wires of
-length d then give 2.0 d + 0.005 d^2 <= 102 ps, so d is at most 46 um. The
-bound on the distance from a functional cell to the nearest spare of each
-type is 45 um.
+ohm/um. The wire out to the cluster is driven by a cell of the design,
+mostly LVT at 5.1 ps/fF, and costs 5.1 x 0.18 x 1.09 = 1.0 ps/um; the wire
+back is driven by an x1 SLVT spare at 4.3 ps/fF and costs 0.84 ps/um. Each
+adds a distributed term of 0.38 rc, about 0.0024 ps/um2 times the length
+squared. Two wires of length d must then fit in the slack S of the path
+less the gates and the margin:
 
-The paths that end at macro inputs have at least 302 ps of setup slack (run
-causes1), so cells in front of macro pins in the north row reach 84 um by
-the same sum, and their bound is 80 um. Those cells stand in pin channels,
-where no spare may stand, up to 42 um north of the nearest cluster.
+    1.84 d + 0.005 d^2 <= S - 68 - 7
 
-Sites lie on a lattice over the core at a dense pitch of 20 um (9 by 7
-sites of 19.2 x 16.4 um). Every second site in each direction is a base
-site and always gets a cluster, so base clusters are 38.4 x 32.7 um apart,
-and the farthest point of the core is (38.4 + 32.7) / 2 = 36 um from one,
-within the 45 um bound with room for the cluster's own spread. A site
-between them gets a cluster where at least 10 registers of the executor,
-walker, tracker and register file stand within its lattice cell, found by
-query from the placed design. There the four clusters around a point lie
-within twice the dense pitch, 40 um, and hold two fixes between them.
+In the core, S is the worst setup slack at SS with aging over the paths
+into and out of the registers of the executor, the walker, the tracker and
+the register file, on the routed layout (flow timing on its extracted
+parasitics). The north macro row holds the paths into the macros and the
+translation logic, and takes the lower of the two. The table below gives S
+and the reach d that it allows, for the release layout and for trial run
+s3, which was built with the same margin.
 
-Spares are kept 2 um clear of the macros and of the pin channels in front
-of macro pins, 4 um from the core edge, where the port buffers stand, and
-out of the channel of the clock trunk: 10 um wide and 40 um north from the
-clk pin, where the root buffer and the first trunk wire stand. A site that
-falls there moves to the nearest free point within 10 um, or is dropped.
-Sites closer than 10 um to a kept one are dropped.
+=============== ============ ============ ============ ============
+Layout          S core       d core       S macro row  d macro row
+=============== ============ ============ ============ ============
+release 2.0     161.7 ps     42 um        163.4 ps     43 um
+run s3          127.0 ps     26 um        112.4 ps     19 um
+=============== ============ ============ ============ ============
 
-On the layout of release 1.2 this gives 30 clusters, 14 base and 16 dense:
-540 spare cells and 30 tie cells, 570 cells in all, or 1.6% of the placed
-cells. On its routed design no functional cell lies farther than 32.5 um
-from a spare of each type, or 63.6 um in the north macro row (run whole8).
-The input ports of the MSI requests and of the message queue's ready have
-the least slack of release 1.2, 168 ps, which by the same sum reaches 32
-um; the flops at the ends of the two worst such paths lie 14 um from a
-cluster.
+The spare check holds release 2.0's own bounds, 42 um in the core and 43
+um in the macro row. The two layouts differ by 35 to 50 ps although their
+settings differ only in how the repair holds the spare flops, so the
+lattice below is drawn for the lower slack as well. It keeps every cell
+within 22.0 um of a spare of each type, which a fix of three gates reaches
+with 118 ps of slack, below the 127 ps of s3 in the core. With LVT spares
+(80 ps and 1.0 ps/um both ways) that slack reaches 19 um, which the
+lattice misses, so the spares are SLVT.
+
+Sites lie on a lattice over the core at a pitch of 19.2 x 16.4 um, and from
+release 2.0 every site gets a cluster. The farthest point of the core is
+then (19.2 + 16.4) / 2, about 18 um, from a site, with room for the
+cluster's own spread and for sites that move within the bound. Spares are kept 2 um
+clear of the macros, 4 um from the core edge, where the port buffers stand,
+and out of the channel of the clock trunk: 10 um wide and 40 um north from
+the clk pin, where the root buffer and the first trunk wire stand. A site
+that falls there moves to the nearest free point within 10 um, or is
+dropped. Sites closer than 10 um to a kept one are dropped. The pin
+channels in front of the macros are open to spares from release 2.0,
+because the cells in them lay up to 53.6 um from any cluster south of the
+macro row (run s2).
+
+The table below gives the spares of the last three layouts, with the
+largest distance from a functional cell to the nearest spare of each type
+on the routed design.
+
+============ ======== ======= ========= ============ ============ ==============
+Layout       Clusters Cells   Spares    Core         Macro row    Bounds
+============ ======== ======= ========= ============ ============ ==============
+release 1.2  30       570     LVT       32.5 um      63.6 um      45 um, 80 um
+run s2       41       779     LVT       25.3 um      53.6 um      29 um, 42 um
+run s3       51       969     SLVT (1)  21.5 um      19.4 um      29 um, 42 um
+release 2.0  51       969     SLVT      22.0 um      19.6 um      42 um, 43 um
+============ ======== ======= ========= ============ ============ ==============
+
+The bounds of s2 and s3 were those in force when they ran, taken from the
+slack of s3 by the sum of releases 1.2 and 1.3. Run s2 meets the core
+bound by distance, but its spares are LVT, and the cells in its closed pin
+channels stand 53.6 um from a spare. (1) In run s3 the repair had swapped
+the 51 spare flops to LVT (section 13.4).
+
+Every cluster holds a quarter of two fixes of section 13.1, so a cell
+keeps the capacity for two fixes where four clusters lie within its bound.
+The spare check counts, for every functional cell, the spares within the
+bound and reports the share of cells that have the cells of the largest
+fix and of two different fixes. The table below gives the shares on the
+routed layout of release 2.0.
+
+=========================== ======= ============= ==============
+Cells                       Count   One fix       Two fixes
+=========================== ======= ============= ==============
+core                        33,878  99.4%         99.3%
+macro row                   731     84.7%         83.6%
+registers of the executor,  3,196   99.7%         99.7%
+walker, tracker and
+register file
+=========================== ======= ============= ==============
+
+The cells without lie at the west edge, where nine bits of the register
+file's read response (resp_rdata_q) and one of the executor's ITT field
+stand with only three clusters within reach, and in the pin channels at
+the ends of the macro row. There a second fix, or a compare, needs
+spares from beyond the bound, or a change of the base layers. Two added
+states at one point need six AO21 where four clusters hold four; the
+second can build its AND-OR from two NAND2 and an INV of the same
+clusters.
+
+A path with less than 75 ps of slack takes no fix of three gates,
+whatever its wire. The input ports keep the least slack, 43.8 ps at the
+redistributor port and 44.8 ps at the MSI port in sign-off's timing of
+release 2.0, because their budgets are unchanged in ps, the least input
+delay is 0, so that hold buffers stand behind the ports, and their
+registers are clocked up to 12.5 ps from the mean arrival. A fix on a path
+from an input port, such as a qualifying term on a ready (one gate and an
+AND-OR, 50 ps with no wire), therefore needs a change of the base layers
+in release 2.0. Paths to the outputs keep 162 ps or more.
 
 13.4 How the spares sit
 -----------------------
@@ -674,9 +856,11 @@ enable are tied low with its data input.
 The spare flops are clocked. Their clock pins are joined to clk before the
 clock tree is built, so the tree builder hangs them on its leaves with the
 registers, and they are held (dont_touch) from the clock tree stage on,
-since a held flop stops the tree builder. A fix that uses a flop then
+since a held flop stops the tree builder. The repair at placement holds
+them as well while it runs, because it would otherwise swap them to LVT,
+and frees them before legal placement. A fix that uses a flop then
 needs no new clock wire and brings no clock of its own into the tree. The
-cost is 30 sinks among about 7,100 and their clock pin power. A tied clock
+cost is 51 sinks among about 7,100 and their clock pin power. A tied clock
 would have left the flops off the tree, but a fix would then have to wire
 a clock from a leaf through the metal, with a skew that no tree step
 balances.
@@ -684,9 +868,10 @@ balances.
 13.5 Metal-only fixes
 ---------------------
 
-The next change that uses the spares is made on the frozen database of
-release 1.2. It may change only the layers below, so that the base layers
-stay as they are.
+A change that uses the spares is made on the frozen database of the
+release that it fixes, as release 1.3 was made on release 1.2 (section 16).
+It may change only the layers below, so that the base layers stay as they
+are.
 
 ================ ==================================================
 Layers           A metal-only fix
@@ -704,20 +889,26 @@ else. A spare flop keeps its place on its leaf, and a fix reads its QN.
 14 RTL freeze
 =============
 
-The RTL (rtl/ and the macro and cell models in models/) is frozen at commit
+The RTL (rtl/ and the macro and cell models in models/) was frozen at commit
 c60622e. The routed design, the whole sign-off runs, the review table and
-the testbench have called for no change to it since: the misses they found
-were in the power grid, the testbench and the sign-off lists. A later RTL
-change needs a reason from a report, a review or a failing test, and is
+the testbench called for no change to it up to release 1.3: the misses they
+found were in the power grid, the testbench and the sign-off lists. A later
+RTL change needs a reason from a report, a review or a failing test, and is
 listed in the table below with that reason.
 
 ======= =========================== ===================================================
 Commit  Change                      Reason
 ======= =========================== ===================================================
 (patch) MAPTI below 8192 refused    the specification's rule of release 1.3, made in
-                                    metal only (section 16); rtl/ stays unchanged, and
-                                    eco/rtl_mapti_intid.patch is applied to a copy
+                                    metal only (section 16); rtl/ stayed unchanged,
+                                    and eco/rtl_mapti_intid.patch was applied to a copy
+8be0e05 MAPTI below 8192 refused,   the specification's rule of release 1.3, made in
+        folded from release 1.3's   metal then; the testbench takes the same rule
+        patch into rtl/
 ======= =========================== ===================================================
+
+For release 2.0, rtl/ changed only by that fold. The speed grade called for
+no RTL change (section 17.2).
 
 15 Releases
 ===========
@@ -745,7 +936,16 @@ Release Commit   Sign-off runs
                  and rel-eco1 (release bars of its and its_eco1) on the
                  same rebuild; metal-only fix of release 1.2 (section 16):
                  MAPTI refuses an INTID below 8192
+2.0     77935d0  whole10 (``make signoff``) and rel5 (release bars) on the
+                 same rebuild; the 1.1 GHz speed grade (section 17): a new
+                 layout at clk 0.909 ns of release 1.3's RTL, in its
+                 outline and with its pins
 ======= ======== ============================================================
+
+Releases 1.0 to 1.3 are the 900 MHz grade, signed off at clk 1.111 ns, and
+release 2.0 starts the 1.1 GHz grade. ``make signoff`` in a clean clone of a
+release's commit rebuilds that release; at 8e24279 it rebuilds release 1.2
+and the fix of release 1.3 on it.
 
 16 Metal-only fix of release 1.3
 ================================
@@ -756,6 +956,11 @@ below 8192 fails with COMMAND_OPERAND among the checks that need no table
 of release 1.2 with spare cells alone, so that its base layers stay as they
 are. Release 1.2's sources, constraints and flow are unchanged, and ``make``
 still rebuilds its database cell for cell.
+
+From release 2.0 main no longer holds the fix. Release 1.3 builds from its
+own commit 8e24279 (tag v1.3), its RTL change is folded into rtl/ (section
+14), and the stages of section 16.1 stay in the flow for a later fix, which
+``make signoff`` builds only when eco/ holds one.
 
 16.1 Flow
 ---------
@@ -854,8 +1059,8 @@ spare_07_AO21x1_0  AO21x1  7       125.496, 26.460  _33176_ 16.3, _33177_ 14.2, 
 ================== ======= ======= ================ ===========================================
 
 The largest distance to logic that a spare joins is 17.7 um, within the
-45 um bound of section 13.3. Cluster 7 keeps 2 NOR2 and no AO21, cluster 12
-no AO21, and the other 28 clusters their full mix. With these four cells
+45 um bound that section 13.3 gave for release 1.2. Cluster 7 keeps 2 NOR2
+and no AO21, cluster 12 no AO21, and the other 28 clusters their full mix. With these four cells
 used, the nearest unused AO21 lies at most 36.6 um from any functional cell
 of the core (31.6 um before), and every other type is as before (own spare
 check of the ECO).
@@ -935,10 +1140,198 @@ INTID[13] _11987_ (_33784_)    713.3         482.5
 ============================== ============= =============
 
 The fix costs 46 to 53 ps on the paths of the decode state that it joins,
-against the 80 ps of logic and 102 ps of wire that section 13.3 allows on
-paths of 200 ps. Sign-off's worst setup slack of the block rose from
+against the 80 ps of logic and 102 ps of wire that section 13.3 allowed on
+paths of 200 ps in release 1.2. Sign-off's worst setup slack of the block rose from
 +169.5 to +171.9 ps: its worst path, from msi_eventid[15], is unchanged,
 but its port budget counts from the register whose clock arrival is
 nearest the mean, and the ECO wires' coupling moved that pick to a
 register 2.4 ps earlier. Hold and the shift mode are unchanged (run
 whole9).
+
+17 1.1 GHz speed grade
+======================
+
+Release 2.0 is the same block with clk at 0.909 ns (1.1 GHz) at SS with the
+aging derate, static drop of at most 1.5% per rail (section 9) and every
+other limit of the 900 MHz grade. It is a new layout of the RTL of release
+1.3, in release 1.3's outline and with its pins.
+
+17.1 Re-timing of release 1.3 at 0.909 ns
+-----------------------------------------
+
+Release 1.3's routed database was timed at 0.909 ns by the slack check of
+sign-off (run retime). Setup at SS fails by 30.1 ps, with a total of
+-496.7 ps over 38 of 15,050 endpoints and 80 more endpoints within 30 ps.
+Setup at TT (+64.3 ps) and FF (+107.7 ps) and hold at FF (+6.0 ps) pass.
+The table below gives the endpoints by class in sign-off's timing, with
+the number that fail, the number within 30 ps, the worst slack and the
+worst path.
+
+===== ================================ ==== ==== ========== ============================================
+Class Endpoints                        Fail Near Worst (ps) Worst path
+===== ================================ ==== ==== ========== ============================================
+a     MSI inputs                       2    3    -30.1      msi_eventid[15] to u_msi_in.head_bad_q,
+                                                            a carry-save chain of four full adders
+b     redist_msg_ready to the queue    32   33   -27.1      redist_msg_ready to head_data_q[5] and
+                                                            level_q[0], the queue's select fan-out
+c     other redistributor inputs       4    6    -4.8       redist_ack_valid to ack_data_q[7]
+d     AXI ready inputs                 0    31   +2.3       axi_wready to u_axi_mgr.w_data_q[28]
+d     other AXI inputs                 0    0    +177.0     axi_bvalid to b_valid_q
+e     APB crossing, held request       0    0    +52.0      u_apb_if.xfer_addr_q[15] to
+                                                            u_regs.cmd_write_q[0], 23 stages of decode
+f     reset inputs                     0    0    +727.2     presetn to u_por_reset_sync
+g     executor                         0    3    +4.7       u_regs.dt_base_q[24] to
+                                                            table_address_q[47], 24 levels of address
+                                                            compare and carry
+g     table walker                     0    2    +19.6      eventid_q[5] to address_q[26], an adder
+g     tracker                          0    1    +27.8      busy_q[9] to full_q, an 18-level reduction
+g     command fetch                    0    1    +21.7      u_regs.cmd_base_q[20] to base_next_q[47],
+                                                            a 48-bit wrap add
+g     translation pipeline             0    0    +34.1      u_cmd_exec.state[0] to coll_read_mapped_q
+g     register file                    0    0    +55.2      commands_q[0] to commands_q[31], a counter
+g     other units                      0    0    +185.4     u_redist_port.level_q[0] to
+                                                            u_msi_in.head_data_q[32]
+h     macro read data to registers     0    0    +205.2     u_tc_way1 read data to s2_intid_q[6]
+h     registers to macro inputs        0    0    +101.9     u_redist_port.level_q[0] to u_dc_way0
+                                                            enable, 19 stages of stall logic
+i     every output                     0    0    +106.4     head_data_q[57] to redist_msg_data[57]
+===== ================================ ==== ==== ========== ============================================
+
+Every failing endpoint is the register behind an input port. Its clock
+arrives 43 to 51 ps before the mean arrival that the port budgets count
+from, and 31 to 87 ps of hold buffers stand right behind the port, which
+hold repair added against the zero minimum input delay and those early
+clocks. Without those buffers, classes a, c and d would pass in the flow's
+timer and b would still miss by about 5 ps. The register paths keep some
+slack, the executor's address compare least of all, and the macro paths
+keep most of theirs.
+
+17.2 Fixes by class
+-------------------
+
+The table below gives the change that met each class and the report that
+called for it.
+
+================== ============================================== ==================================
+Class              Change                                         Called for by
+================== ============================================== ==================================
+a to d, ports      layout rebuilt at 0.909 ns, so that repair,    run retime; run s1 kept 42.0 ps
+                   clock tree and hold repair time the new        or more at the ports
+                   period; the repair's 150 ps margin (section
+                   7.4), met with SLVT cells that it chose
+g, executor        synthesis at high effort for the 40-bit ITE    runs tryA and tryC, in which the
+                   address add from the walker's response, which  executor kept 103.3 and 168.7 ps
+                   medium effort built as a ripple of full adders
+g, other units     the repair's 150 ps margin                     the reach of section 13.3; run s1
+                                                                  kept 54.9 to 94.3 ps
+e, f               none: the crossing and reset bounds follow     run retime (+52.0 and +727.2 ps)
+                   the period in the constraints
+h, i               none                                           run retime
+outline            release 1.3's, fixed (section 8.1)             synthesis at 0.909 ns sized an
+                                                                  outline over the die goal
+power grid         core M5 at 5.4 um, replay buffer M5 at 1.35    run s1, 1.82% on VDD
+                   um (section 9)
+spares             SLVT, a cluster on every site, pin channels    runs s2 and s3
+                   open, bounds 42 and 43 um (section 13.3)
+================== ============================================== ==================================
+
+No class needed an RTL change. The ports keep their registers and queues
+and the pipeline its four stages, so the behaviour at the ports and
+registers is that of release 1.3, the architecture did not change, and no
+review of an architecture change arose. The clock arrivals at the port
+registers, which sign-off's clocks check measures, were not checked by the
+re-timing.
+
+17.3 Trial runs
+---------------
+
+The table below gives the worst setup slack at SS in ps by the unit of the
+endpoint, from the flow's own timing, with the placed cells and the SLVT
+share. Runs marked grt were timed at the global-route estimate, and routed
+runs on the extracted layout after the ECO stage. All ran in the fixed
+outline. Margin is the setup margin of placement, clock tree and global
+route, and effort that of synthesis. In run retime the flow's timer read
+about 7 ps worse than sign-off's on the worst port path.
+
+===== ====== ============================= ====== ===== ===== ===== ===== ===== ======= ===== ====== =====
+Run   Timing Settings                      redist msi   axi   xlate exec  walk  tracker regs  Cells  SLVT
+===== ====== ============================= ====== ===== ===== ===== ===== ===== ======= ===== ====== =====
+s1    routed release 1.3's                 43.8   42.0  43.2  94.3  71.9  68.4  87.3    54.9  34,553 1.2%
+tryA  grt    margin 150, medium            58.9   59.7  83.6  146.2 103.3 146.8 123.7   172.4 34,927 7.2%
+tryB  grt    margin 200, medium            43.2   42.6  90.9  166.4 110.2 193.5 137.2   n/a   36,991 9.9%
+tryC  grt    margin 150, high              31.7   51.1  98.1  156.2 168.7 171.9 170.8   173.4 34,666 12.0%
+tryD  grt    margin 200, high, all sites   48.5   53.5  59.7  97.1  125.0 138.2 163.3   138.4 35,264 11.0%
+tryE  grt    margin 150, high, all sites   69.7   76.6  142.3 140.6 151.8 148.5 173.5   181.6 35,343 7.9%
+s2    routed as tryE                       39.4   48.9  85.8  101.6 132.2 127.0 137.0   145.7 35,219 6.9%
+s3    routed s2, SLVT spares, channels     54.1   55.9  107.0 112.4 127.0 132.7 133.3   153.7 35,449 9.6%
+             open
+s4    routed s3, spare flops held in       50.4   51.2  89.5  166.1 174.5 181.2 165.0   161.7 35,578 11.4%
+             repair (release 2.0)
+===== ====== ============================= ====== ===== ===== ===== ===== ===== ======= ===== ====== =====
+
+What each run decided is given below.
+
+===== ==========================================================================================
+Run   Decision
+===== ==========================================================================================
+s1    The flow at 0.909 ns meets timing with release 1.3's settings, but the executor, the
+      walker and the register file keep less than the 73 ps that a fix of three gates needs
+      with no wire at all (section 13.3), so the repair needs a margin. Its layout also
+      gave the drop that the power grid of section 9 corrects.
+tryA  A setup margin of 150 ps raises every control unit to 103 ps or more.
+tryB  A margin of 200 ps costs 2,064 cells more than tryA and lowers the MSI and redistributor
+      ports.
+tryC  High effort at synthesis raises the executor from 103.3 to 168.7 ps, so synthesis runs at
+      high effort.
+tryD  With a cluster on every site, a margin of 200 ps gives less slack than 150 ps on every
+      unit, so the margin stays at 150 ps.
+tryE  A cluster on every site with a margin of 150 ps at high effort gives the highest worst
+      slack over the units of any trial (69.7 ps), and is taken to routing.
+s2    Routed, tryE keeps 127.0 ps or more in the control units, but its LVT spares lie up to
+      25.3 um from a cell in the core and 53.6 um in the macro row, where LVT reaches 20 um and
+      the bounds are 29 and 42 um, so the spares become SLVT and the pin channels open to them.
+s3    The SLVT spares reach 21.5 um in the core and 19.4 um in the macro row, and every unit
+      keeps 54.1 ps or more. The repair had swapped the 51 spare flops to LVT, so it now holds
+      them while it runs (section 13.4).
+s4    With the spare flops SLVT, every unit keeps 50.4 ps or more and the control units 161.7
+      ps or more. Its settings are committed as 31c5583, and the release run whole10 rebuilt
+      the same layout byte for byte.
+===== ==========================================================================================
+
+17.4 Results
+------------
+
+Release 2.0 was signed off by run whole10, ``make signoff`` from a clean
+clone of commit 77935d0, and by the release bars of run rel5 on the same
+rebuild (runs/whole10.rst). The table below gives its figures beside those
+of release 1.3 (run whole9).
+
+=================================== ====================== ======================
+Figure                              Release 1.3            Release 2.0
+=================================== ====================== ======================
+clk period                          1.111 ns               0.909 ns
+setup, func, SS / TT / FF           +171.9 / +266.3 /      +43.8 / +114.0 /
+                                    +309.7 ps              +145.4 ps
+setup, shift, SS / TT / FF          +254.0 / +528.3 /      +5,711.0 / +5,788.4 /
+                                    +661.8 ps              +5,827.2 ps
+hold, both modes, SS / TT / FF      +20.5 / +11.8 / +6.0   +18.8 / +13.0 / +7.8
+                                    ps                     ps
+insertion delay, skew (own check)   243.2, 53.1 ps         236.7, 46.9 ps
+clock trunk M5 / M6 / M7            577 / 1,607 / 1,053 um 653 / 1,835 / 987 um
+static drop VDD / VSS               1.49 / 1.00% of 3%     1.27 / 1.01% of 1.5%
+power at the workload, TT           37.07 mW               45.16 mW
+placed cells, SLVT share            35,050, 0.6%           35,578, 11.4%
+cell leakage at SS (own check)      not measured           0.744 mW, of which the
+                                                           SLVT cells cost 0.268
+hold buffers (on scan links)        880 (48)               1,157 (67)
+spares, largest distance            570 LVT, 36.6 um       969 SLVT, 22.0 um
+die, starting utilization           20,914 um2, 52.99%     20,914 um2, 52.65%
+=================================== ====================== ======================
+
+The worst setup path of release 2.0 runs from redist_ack_valid into the
+acknowledgment register, 43.8 ps at SS. The classes of section 17.1 end as
+follows in sign-off's timing: the MSI inputs at +44.8 ps, redist_msg_ready
+at +43.9 ps, the other redistributor inputs at +43.8 ps, and every register
+path, macro path and output with more. The shift mode's setup slack grew
+because its reset and crossing bounds are now one period of its 10 ns
+clock, where 1.111 ns was written up to release 1.3.
