@@ -9,9 +9,10 @@ row ends. A record of each run is in the file named in the first column.
 Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
 marks a run of changes that were committed only after it.
 
-The figures of the last recorded whole sign-off run (whole9, releases 1.2
-and 1.3) are in runs/signoff.csv, which the sign-off command writes when ``make signoff`` is
-given ``SIGNOFF_RECORD=--record``.
+The figures of the last recorded whole sign-off run (whole10, release 2.0)
+are in runs/signoff.csv, which the sign-off command writes when ``make
+signoff`` is given ``SIGNOFF_RECORD=--record``. Release 1.3's figures,
+with those of its metal fix, are in the same file at its commit 8e24279.
 
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
 Run                              Stage        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Core um2  Cells   Commit
@@ -54,4 +55,16 @@ whole9 its (eco1.rst)            sign-off     +169.5    0        +6.0      0    
 whole9 its_eco1 (eco1.rst)       sign-off     +171.9    0        +6.0      0         0      19,782    35,050  8e24279
 rel-eco1 (eco1.rst)              release      +171.9    0        +6.0      0         0      19,782    35,050  8e24279
 rel4 (eco1.rst)                  release      +169.5    0        +6.0      0         0      19,782    35,050  8e24279
+retime (speed1.rst)              sign-off     -30.1     -496.7   +6.0      0         0      19,782    35,050  8e24279
+s1 (speed1.rst)                  ECO          +42.0     0        +6.9      0         0      19,782    34,553  work tree
+tryA (speed1.rst)                global route +58.3     0        +8.3      0         n/a    19,782    34,927  work tree
+tryB (speed1.rst)                global route +43.8     0        +8.4      0         n/a    19,782    36,991  work tree
+tryC (speed1.rst)                global route +31.3     0        +6.8      0         n/a    19,782    34,666  work tree
+tryD (speed1.rst)                global route +54.6     0        +7.1      0         n/a    19,782    35,264  work tree
+tryE (speed1.rst)                global route +66.3     0        +7.9      0         n/a    19,782    35,343  work tree
+s2 (speed1.rst)                  ECO          +39.4     0        +8.2      0         0      19,782    35,219  work tree
+s3 (speed1.rst)                  ECO          +54.1     0        +8.1      0         0      19,782    35,449  work tree
+s4 (speed1.rst)                  ECO          +50.4     0        +7.4      0         0      19,782    35,578  31c5583
+whole10 (whole10.rst)            sign-off     +43.8     0        +7.8      0         0      19,782    35,578  77935d0
+rel5 (whole10.rst)               release      +43.8     0        +7.8      0         0      19,782    35,578  77935d0
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
