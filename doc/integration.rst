@@ -7,7 +7,8 @@ timing views. It is flat, with nine SRAM macros inside, and is placed once in
 each I/O quadrant. Release 2.0 is the 1.1 GHz speed grade of the block, with
 clk at 0.909 ns at SS, in the outline and with the pins of release 1.3, the
 last of the 900 MHz grade. The figures below are from its release run, whole10,
-which rebuilt the layout from a clean clone and signed it off. Section 11
+which rebuilt the layout from a clean clone and signed it off; run whole11
+rebuilt the same layout at the release commit and gave the same figures. Section 11
 gives what release 1.3 changed against release 1.2, and section 12 what
 release 2.0 changes for chip integration.
 

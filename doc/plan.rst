@@ -936,10 +936,11 @@ Release Commit   Sign-off runs
                  and rel-eco1 (release bars of its and its_eco1) on the
                  same rebuild; metal-only fix of release 1.2 (section 16):
                  MAPTI refuses an INTID below 8192
-2.0     77935d0  whole10 (``make signoff``) and rel5 (release bars) on the
+2.0     d83a408  whole11 (``make signoff``) and rel6 (release bars) on the
                  same rebuild; the 1.1 GHz speed grade (section 17): a new
                  layout at clk 0.909 ns of release 1.3's RTL, in its
-                 outline and with its pins
+                 outline and with its pins; whole10 and rel5 signed off the
+                 same layout at 77935d0, before the spare check changed
 ======= ======== ============================================================
 
 Releases 1.0 to 1.3 are the 900 MHz grade, signed off at clk 1.111 ns, and
@@ -1303,8 +1304,11 @@ s4    With the spare flops SLVT, every unit keeps 50.4 ps or more and the contro
 
 Release 2.0 was signed off by run whole10, ``make signoff`` from a clean
 clone of commit 77935d0, and by the release bars of run rel5 on the same
-rebuild (runs/whole10.rst). The table below gives its figures beside those
-of release 1.3 (run whole9).
+rebuild (runs/whole10.rst). After the review of the changed plan only the
+spare check changed (section 13.3), and runs whole11 and rel6 signed off
+commit d83a408 on a layout byte-identical to whole10's, with the same
+figures. The table below gives them beside those of release 1.3 (run
+whole9).
 
 =================================== ====================== ======================
 Figure                              Release 1.3            Release 2.0

@@ -9,7 +9,7 @@ row ends. A record of each run is in the file named in the first column.
 Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
 marks a run of changes that were committed only after it.
 
-The figures of the last recorded whole sign-off run (whole10, release 2.0)
+The figures of the last recorded whole sign-off run (whole11, release 2.0)
 are in runs/signoff.csv, which the sign-off command writes when ``make
 signoff`` is given ``SIGNOFF_RECORD=--record``. Release 1.3's figures,
 with those of its metal fix, are in the same file at its commit 8e24279.
@@ -67,4 +67,5 @@ s3 (speed1.rst)                  ECO          +54.1     0        +8.1      0    
 s4 (speed1.rst)                  ECO          +50.4     0        +7.4      0         0      19,782    35,578  31c5583
 whole10 (whole10.rst)            sign-off     +43.8     0        +7.8      0         0      19,782    35,578  77935d0
 rel5 (whole10.rst)               release      +43.8     0        +7.8      0         0      19,782    35,578  77935d0
+whole11 (whole10.rst)            sign-off     +43.8     0        +7.8      0         0      19,782    35,578  d83a408
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

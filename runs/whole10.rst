@@ -1,6 +1,6 @@
-=====================================================================
-Run whole10: whole sign-off of commit 77935d0 (release 2.0), recorded
-=====================================================================
+=================================================================
+Runs whole10 and whole11: whole sign-off of release 2.0, recorded
+=================================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` cloned commit 77935d0 into the
 build folder, rebuilt it to GDS and the hand-off views, ran the whole
@@ -223,12 +223,13 @@ moved by one site among them.
 The 969 cells are SLVT, the 51 spare flops among them. In the flow's timing
 of the extracted layout the control units keep 161.7 ps (register file) to
 181.2 ps (walker) and the paths into the macros 163.4 ps (u_tc_way3), so
-the reach sum of plan section 13.3 allows about 46 um in the core and 47 um
-in the macro row. The check holds the bounds of 29 and 41 um, which the
-lower slack of trial run s3 allows, and the layout meets them at 22.0 and
+the reach sum that whole10 used allowed about 46 um in the core and 47 um
+in the macro row. The check held the bounds of 29 and 41 um, which the
+lower slack of trial run s3 allowed, and the layout met them at 22.0 and
 19.6 um. The ports keep 50.4 ps (redistributor), 51.2 ps (MSI) and
 89.5 ps (AXI) in the flow's timing and 43.8 ps in sign-off's, so a fix on a
-port path must be smaller than three gates.
+port path must be smaller than three gates. Section 9 gives the check as
+it stands after the review of the changed plan.
 
 7 Release bars (run rel5)
 =========================
@@ -260,3 +261,34 @@ the runs/signoff.csv that whole10 had just written:
   checked.
 - Equivalence was proved with scan_en at 0, and the scan outputs were left
   out of it. The scan shift simulation covers the chains.
+
+9 Runs whole11 and rel6 (commit d83a408)
+========================================
+
+A review of the plan as changed for 1.1 GHz (the review table, V1 to V10)
+found the reach sum optimistic and the claim of two fixes anywhere in the
+core unfounded. Commit d83a408 changed only the spare check: its bounds
+are 42 um in the core and 43 um in the macro row, from the release
+layout's own slack with the wire out to a cluster priced at LVT drive and
+7 ps of margin, and it now reports how many cells have the spares of one
+fix and of two different fixes within those bounds. The planned size of the
+cell check became 35,500.
+
+``make signoff SIGNOFF_RECORD=--record`` from a clean clone of d83a408
+(run whole11, 28 minutes) rebuilt a final DEF byte-identical to whole10's
+and gave the same sign-off figures, and every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS its: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   largest distance core      SDFHx1     22.0 um (bound 42 um) at input27511
+   within reach core      of 33878 cells: one fix  99.4%, two fixes  99.3%
+   within reach macro_row of   731 cells: one fix  84.7%, two fixes  83.6%
+   within reach units     of  3196 cells: one fix  99.7%, two fixes  99.7%
+   RESULT spares: pass
+   placed cells            35578   +0.2%  planned about 35500
+
+The ten registers of the control units without two fixes within reach are
+nine read-response bits of the register file (resp_rdata_q) and one ITT bit
+of the executor (itt_q[13]), at the west edge, where only three clusters
+lie within 42 um.

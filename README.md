@@ -3,118 +3,145 @@
 The ITS command processor translates MSI writes from the devices of one I/O
 quadrant into set-pending messages for 128 redistributors, and executes the
 interrupt translation commands that software queues in a ring in memory. It
-is one flat block (`its`) on ASAP7 with nine SRAM macros, built for 900 MHz at
-SS with the long-life aging derate, and handed to chip integration as GDS, SS
-and FF timing views, pin order and a clock-trunk report.
+is one flat block (`its`) on ASAP7 with nine SRAM macros, built for 1.1 GHz
+at SS with the long-life aging derate (900 MHz up to release 1.3), and handed
+to chip integration as GDS, SS and FF timing views, pin order and a
+clock-trunk report.
 
 <img src="doc/figures/its_routed.png" alt="routed design" width="480">
 
-Status: release 1.3 is commit 8e24279. It is a metal-only fix of release 1.2
-(commit 3b3b87f): a MAPTI whose INTID is below 8192 now fails with
-COMMAND_OPERAND (`doc/interface.rst`, section 7.3), made with four spare
-cells on release 1.2's routed database, whose cells, places and base layers
-it keeps (`doc/plan.rst`, section 16). `make signoff` from a clean clone of
-commit 8e24279 rebuilt release 1.2, signed it off, built the fix on it and
-signed that off (run whole9, `runs/eco1.rst`), and the release bars were run
-on the same rebuild for both configurations (runs rel4 and rel-eco1). The
-RTL in `rtl/` stays frozen at commit c60622e; the fix's RTL and testbench
-changes are patches in `eco/`, which make applies to a copy. Later commits
-add only records, documents, the picture of the fix's wires
-(`doc/figures/its_eco1.png`) and the join-point search
-(`make eco-join-points`), and leave both releases as they are.
+Status: release 2.0 is commit d83a408, the block's 1.1 GHz speed grade:
+clk at 0.909 ns at SS with the aging derate, static drop within 1.5% per
+rail, and every other limit of the specification. It is a new layout of
+release 1.3's RTL, in release 1.3's outline and with its pins, and it is
+signed off: `make signoff` from a clean clone of commit d83a408 gave
+SIGNOFF PASS with every own check passing (run whole11), and the release
+bars passed on the same rebuild (run rel6). The same layout, byte for byte,
+was first signed off at commit 77935d0 (runs whole10 and rel5,
+`runs/whole10.rst`); d83a408 changed only the spare check, after a review
+of the changed plan. Nothing is pending. Later commits add only records,
+documents and the tools notes.
 
-Which release a command builds:
+Releases 1.0 to 1.3 are the 900 MHz grade (clk 1.111 ns). Each stays
+buildable from its own commit: `make signoff` in a clean clone of that
+commit rebuilds it and signs it off. Release 1.3 is a metal-only fix of
+release 1.2, and `make signoff` at its commit rebuilds release 1.2 and then
+the fix. From release 2.0 the fix is part of the RTL, so main holds no
+patch; the metal-ECO stages stay in the flow for the next fix.
 
-| Command | Release | Views in |
-|---|---|---|
-| `make handoff` | 1.2, the base layers and the layout before the fix | `build/its/handoff/` |
-| `make eco-handoff` | 1.3, release 1.2 with the fix in metal | `build/eco1/handoff/` |
-| `make signoff` | both, each signed off in turn | `build/clean/build/` |
+| Release | Grade | Commit | What a clean clone's `make signoff` builds | Sign-off runs |
+|---|---|---|---|---|
+| 1.0 | 900 MHz | 445fce1 | release 1.0 | whole4, rel1 |
+| 1.1 | 900 MHz | a31862a | release 1.1 | whole6, rel2 |
+| 1.2 | 900 MHz | 3b3b87f | release 1.2 | whole8, rel3 |
+| 1.3 | 900 MHz | 8e24279 | release 1.2, then its metal fix (release 1.3) | whole9, rel4, rel-eco1 |
+| 2.0 | 1.1 GHz | d83a408 | release 2.0 | whole11, rel6 (whole10 and rel5 at 77935d0, the same layout) |
+
+The 1.1 GHz sign-off speaks for release 2.0's layout only. Its setup
+slack can only grow at 1.111 ns, since the port budgets stay the same in
+ps, and its hold does not depend on the period while its drop falls with
+the power, so the layout is expected to meet the 900 MHz grade's limits as
+well. That was reasoned, not run: the layout was signed off against the
+1.1 GHz limits only, and it is not a release of the 900 MHz grade. The layouts of releases 1.0 to 1.3 were not timed again, except
+release 1.3's at 0.909 ns, where it fails setup by 30.1 ps (run retime,
+`runs/speed1.rst`). Their own sign-offs stand at their commits. The
+function of release 2.0 is release 1.3's: the same RTL and testbench, which
+pass the same bench, mutant and equivalence checks.
 
 ## Targets and results
 
-The first table gives release 1.2. Every figure comes from run whole8, a
-clean rebuild and whole sign-off of commit 3b3b87f, unless its row names
-another run; run whole9 rebuilt release 1.2 from commit 8e24279 and its
-sign-off gave the same figures. Figures marked as estimates rest on the
-typical-only SRAM views.
+Every figure comes from run whole10, the clean rebuild and whole sign-off
+of commit 77935d0, unless its row names another run. Run whole11 rebuilt
+the same layout at commit d83a408 and gave the same sign-off figures. Figures marked as
+estimates rest on the typical-only SRAM views.
 
 | Target | Limit | Measured | Checked by |
 |---|---|---|---|
-| SS setup, routed, with aging (func) | WNS at least 0 | +169.5 ps (TT +267.6, FF +309.6); +208.0 in release 1.1 | sign-off |
-| hold, routed (func and shift, FF) | at least 0 | +6.0 ps (SS +20.5, TT +11.8) | sign-off |
-| setup in shift mode (SS) | at least 0 | +254.0 ps | sign-off |
-| clk insertion delay at SS | at most 350 ps | 243.2 ps | own check |
-| clk skew at SS, macros included | at most 80 ps | 53.1 ps | own check |
-| clock slew | at most 60 ps | 47.2 ps at SS (flow report), 34.4 ps at TT | sign-off, flow |
-| data slew at SS | at most 100 ps | 83.8 ps | sign-off |
-| clock trunk below M5 | none | none (M5/M6/M7: 577/1,607/1,053 um) | own check |
+| SS setup, routed, with aging (func) | WNS at least 0 | +43.8 ps (TT +114.0, FF +145.4) | sign-off |
+| setup in shift mode (SS) | at least 0 | +5,711.0 ps (TT +5,788.4, FF +5,827.2) | sign-off |
+| hold, routed (func and shift) | at least 0 | FF +7.8 ps (SS +18.8, TT +13.0) | sign-off |
+| clk insertion delay at SS | at most 350 ps | 236.7 ps | own check |
+| clk skew at SS, macros included | at most 80 ps | 46.9 ps | own check |
+| clock slew | at most 60 ps at SS | no clock pin over 60 ps at SS (sign-off's slew check); worst 33.3 ps at TT (sign-off's clock check) | sign-off |
+| data slew at SS | at most 100 ps | 84.7 ps | sign-off |
+| clock trunk below M5 | none | none (clk M5/M6/M7: 653/1,835/987 um) | own check |
 | router and DRC violations | 0 | 0 | sign-off |
-| static IR drop | at most 3% per rail | 1.49% VDD, 1.00% VSS (estimate) | sign-off |
+| static IR drop, 1.1 GHz macro power | at most 1.5% per rail | 1.27% VDD, 1.01% VSS (estimate) | sign-off |
 | hit throughput (acknowledgments at 60 cycles) | 100 per 100 cycles | 100 | sign-off (bench) |
 | hit latency, request to message | at most 5 cycles | 4 | sign-off (bench) |
-| die area | at most 20,915 um2 | 20,914 um2 (177.12 x 118.08 um) | sign-off (goal) |
-| utilization at the floorplan | 53% | 52.99% | own check |
-| outline | 1.5:1, long edges north and south | 1.5:1, long edges north and south | own check |
-| placed standard cells | first estimate about 50,000; planned about 35,600, within 10% | 35,050 (34,505 in release 1.1) | own check |
-| cells | at most 80,000 | 35,050 placed, 29,060 synthesized | sign-off |
-| hold buffers | at most 1,500 | 880 (1,054 in release 1.1) | `make hold-buffers` |
-| hold buffers on scan links | at most 300 | 48 (61 in release 1.1) | `make hold-buffers` |
-| spare cells | the derived count and mix (plan, section 13) | 30 clusters of 17 spare gates, 1 spare flop and 1 tie cell: 570 cells | own check |
-| distance to the nearest spare of each type | at most 45 um (80 um in the north macro row) | 32.5 um (63.6 um) | own check |
-| SLVT share | at most 32% | 0.6% | own check |
+| die area | at most 20,915 um2 | 20,914 um2 (177.12 x 118.08 um, release 1.3's outline) | sign-off (goal), own check |
+| utilization at the floorplan | 53% +/- 0.5% | 52.65% | own check |
+| outline, pins and pin order | release 1.3's | LEF byte-identical to release 1.3's, pin order unchanged | `cmp`, own check |
+| placed standard cells | planned about 35,600, within 10% | 35,578 | own check |
+| cells | at most 80,000 | 35,578 placed, 28,208 synthesized | sign-off |
+| hold buffers | at most 1,500 | 1,157 | `make hold-buffers` |
+| hold buffers on scan links | at most 300 | 67 | `make hold-buffers` |
+| SLVT share | at most 32% | 11.4%, costing 0.268 mW of 0.744 mW cell leakage at SS | own check |
+| spare cells | the count and mix of plan section 13 | 51 SLVT clusters of 17 gates, 1 flop and 1 tie cell: 969 cells | own check |
+| distance to the nearest spare of each type | at most 42 um (43 um in the north macro row), from release 2.0's slack (plan section 13.3) | 22.0 um (19.6 um) | own check |
+| cells with the spares of two fixes within that distance | reported (plan section 13.3) | 99.3% of the core, 83.6% of the macro row, all but 10 of the 3,196 registers of the control units | own check (run whole11) |
 | scan chains | 16 (15 clk, 1 pclk) | 16, flushed in simulation, order handed over; no spare on a chain | own check |
 | routed netlist against the RTL, scan_en at 0 | equivalent | equivalent | sign-off, own check |
-| lines and branches covered | 90% | 97.9%, 96.5% | sign-off |
+| lines and branches covered | 90% | 98.2%, 96.7% | sign-off |
 | mutants caught | 85% of all, 70% of control | 93.3% (28 of 30), 100% (20 of 20) | sign-off |
-| timing views of scan shift | SS and FF, read back within 3 ps | `its_shift_SS.lib`, `its_shift_FF.lib`, within 2.0 ps of flat timing | own check |
-| hand-off views read back | every view | LEF, SS and FF views of both modes, both SDCs, scan chains and spare list agree | own check |
-| power at the workload, TT | recorded | 37.07 mW (36.92 in release 1.1) | sign-off |
+| timing views read back | SS and FF of both modes, within 3 ps | within 1.9 ps of flat timing | own check |
+| hand-off views read back | every view | LEF, timing views of both modes, both SDCs, scan chains and spare list agree | own check |
+| power at the workload, TT | recorded | 45.16 mW (37.07 in release 1.3), 40.29 mW of it in the macros (estimate) | sign-off |
 
-### Release 1.3 against release 1.2
+### Release 2.0 against release 1.3
 
-The table below gives the fix's figures from run whole9 (`make signoff` of
-commit 8e24279, signoff/its_eco1.toml), beside release 1.2's from whole8,
-unless a row names another run.
+The table below gives release 2.0 (run whole10) beside release 1.3 (run
+whole9). `runs/whole10.rst` has the sign-off lines and the worst paths, and
+`doc/plan.rst` section 17 the re-timing of release 1.3 at 0.909 ns by class
+and the fix of each class.
 
-| Figure | Release 1.2 | Release 1.3 | Checked by |
-|---|---|---|---|
-| sign-off | PASS (its) | PASS for its and its_eco1, whole and with `--release`, nothing pending | sign-off |
-| cells added / removed / moved / resized | none | 0 / 0 / 0 / 0 | sign-off (frozen, goals) |
-| base-layer masks changed | none | none | `make eco-masks` |
-| metal and via layers changed | none | M2 to M4 and V1 to V4 for the new wires; M5 to M7 and V4 to V6 where two old routes were removed | `make eco-masks`, plan section 16.5 |
-| nets rerouted | none | 12: 4 new, 6 joined, 2 tie nets; no clock net | sign-off (frozen) |
-| spares used | none | 2 NOR2x1 and 2 AO21x1 of clusters 7 and 12, at most 17.7 um from the logic they join (bound 45 um) | plan section 16.3 |
-| reach left, AO21x1 / other types | 31.6 / 32.5 um | 36.6 / 32.5 um | `make eco-check-spares` |
-| setup SS with aging, func / shift | +169.5 / +254.0 ps | +171.9 / +254.0 ps (func TT +266.3, FF +309.7); new paths +246.5 ps (flow) | sign-off, `make eco-paths` |
-| hold FF (SS, TT) | +6.0 ps (+20.5, +11.8) | +6.0 ps (+20.5, +11.8); new paths +103.0 ps (flow) | sign-off, `make eco-paths` |
-| insertion delay, skew | 243.2 / 53.1 ps | 243.2 / 53.1 ps | own check |
-| clock trunk M5 / M6 / M7 | 577 / 1,607 / 1,053 um | 577 / 1,607 / 1,053 um | own check |
-| hold buffers, placed cells | 880, 35,050 | 880, 35,050 | own check |
-| routed netlist against the fixed RTL | | equivalent; release 1.2's netlist refused | sign-off, own check |
-| power at the workload, TT | 37.07 mW | 37.07 mW | sign-off |
-| LEF, pin order | | byte-identical to release 1.2 | `make eco-handoff` |
-| mutants, coverage | 28 of 30, 20 of 20; 97.9% / 96.5% | 28 of 30 (the same two survivors), 20 of 20; 97.9% / 96.7% | sign-off |
-| synthesized cells | 29,060 | 28,827 (the patched RTL, for the equivalence checks) | sign-off |
+| Figure | Release 1.3 | Release 2.0 |
+|---|---|---|
+| clk period | 1.111 ns | 0.909 ns |
+| setup, func, SS / TT / FF | +171.9 / +266.3 / +309.7 ps | +43.8 / +114.0 / +145.4 ps |
+| setup, shift, SS | +254.0 ps | +5,711.0 ps (bounds now one period of the mode's clock) |
+| hold, FF / SS / TT | +6.0 / +20.5 / +11.8 ps | +7.8 / +18.8 / +13.0 ps |
+| insertion delay, skew | 243.2, 53.1 ps | 236.7, 46.9 ps |
+| static drop VDD / VSS | 1.49 / 1.00% (limit 3%, 900 MHz power) | 1.27 / 1.01% (limit 1.5%, 1.1 GHz power) |
+| power at the workload, TT | 37.07 mW | 45.16 mW |
+| placed cells, SLVT share | 35,050, 0.6% | 35,578, 11.4% |
+| hold buffers (scan links) | 880 (48) | 1,157 (67) |
+| spares | 30 LVT clusters, 570 cells, 36.6 um reach left | 51 SLVT clusters, 969 cells, 22.0 um |
+| control units' worst setup slack (flow) | about 200 ps at 1.111 ns | 161.7 ps at 0.909 ns |
+| die, LEF, pin order | 177.12 x 118.08 um | unchanged, LEF byte-identical |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the review table with every
-finding covered, the protocol models (`make model`), the RTL (frozen), the
-testbench, the constraints for both modes, the flow to GDS with the spare
-clusters, the hand-off views with the timing views of both modes and their
-read-back, the whole sign-off of releases 1.0, 1.1 and 1.2, and the
-metal-only fix of release 1.3 with its own sign-off configuration
-(`signoff/its_eco1.toml`), views and checks.
+finding covered, the speed grade's review findings included, the protocol
+models (`make model`), the RTL, the testbench, the constraints for both
+modes, the flow to GDS with the spare clusters, the hand-off views with the
+timing views of both modes and their read-back, and the whole sign-off of
+releases 1.0 to 2.0.
 
 Open, none of which stands in the pending list:
-- Setup at SS fell from +208.0 to +169.5 ps with the spares. The worst
-  paths are two input-port paths of release 1.1's five worst, the MSI event
-  ID into the range flag and the message queue's ready into its head: the
-  repair, which finds no setup violation at any stage, took other choices
-  on them once legal placement had made room for the clusters
-  (`runs/spares1.rst`). The executor, walker, tracker and register file
-  keep 200 ps, on which the spares' reach rests.
+- The input ports keep the least setup slack, +43.8 ps at SS, against the
+  150 ps that the repair aims at. Their registers are clocked up to 45 ps
+  before the mean arrival that the port budgets count from, and hold
+  buffers stand behind the ports (plan section 17.1). No useful skew on the
+  port registers was tried. A metal-only fix on such a path must be smaller
+  than the three gates of the reach derivation.
+- The spares do not give two fixes everywhere: 0.7% of the core's cells,
+  16.4% of the macro row's (the ends of its pin channels) and ten
+  registers at the west edge (nine read-response bits of the register file
+  and one ITT bit of the executor) have fewer than four clusters within
+  reach. A fix on a path from an input port needs a change of the base
+  layers. The review of the changed plan found both (`doc/design_review.rst`,
+  V1 and V3); adding clusters was left for the next full-layer release.
+- The reliability of the two-flop synchronizers was not derived at the
+  shorter period, which takes 202 ps from each stage's resolution time,
+  because the kit gives no resolution figure for its flops.
+- The SLVT share rose from 0.6% to 11.4%, which costs 0.268 mW of leakage
+  at SS, and the power at the workload rose from 37.07 to 45.16 mW at TT,
+  mostly in the macros' scaled power.
+- The hold buffers rose from 880 to 1,157, most of them behind input ports
+  and at macro inputs; the kit's delay cells, which the flow's cell list
+  bars, were not tried.
 - The shift-mode timing views carry the same arcs as the functional views,
   because a timing model keeps no case value, period or budget, so the
   shift mode reaches a chip top only through `its_shift.sdc`. The read-back
@@ -124,49 +151,25 @@ Open, none of which stands in the pending list:
   specification: a command bit that every command ignores, and a re-read of
   the collection macro during a stall, which returns the word it already
   shows (`runs/whole4.rst`).
-- 490 of the 880 hold buffers sit behind input ports, 403 of them on
-  axi_rdata: the port budgets count from the mean clock arrival with a
-  least input delay of 0, and only an earlier clock on those registers
-  would remove them (`runs/causes1.rst`). The kit's delay cells, which the
-  flow's cell list bars, were not tried.
-- The hold margins of the clock tree and global route stages (8 and 5 ps)
-  were derived on the layout of release 1.0; on that of release 1.1 their
-  estimates were up to 10.7 and 5.5 ps optimistic over the few endpoints
-  they repaired, and the ECO on extracted parasitics covers the rest
-  (`runs/whole6.rst`, section 7).
-- CI takes 22 minutes (1,314 s for a run of `.ci/run` from a clean clone
-  of ee9138f with an empty HOME, the ECO's checks included), over the
-  20-minute aim, because sign-off's mutant check compiles and runs the
-  mutated design for most of it; the ECO's lock, design and bench checks
-  (2 minutes 48 seconds) run in the layout half beside it. An earlier run at
-  89e64df, with the machine less idle, took 37 minutes. The ECO's mutants
-  and coverage run in `make signoff` only.
 - The testbench reaches the review's model case M3 (a SYNC in the cycle an
   MSI enters the pipeline) only to within an APB access, because a
   command's start is not visible at the ports to the cycle. Two tests
   (a core reset as a walk faults, a fill under INV's quiesce) each rest on a
   one-cycle window found by a sweep, and stop reaching it if pipeline depths
   change.
+- An ITE that software writes into memory with an INTID below 8192 is still
+  translated, and MOVI and DISCARD act on it: the specification does not
+  rule on such an entry, and no test covers it. The directed test of a
+  refused MAPTI checks that no message is sent, which a MAPTI never does;
+  the hazard is covered by the MSIs that the test sends after each refusal.
 - The timing views carry no path exception, so the reset inputs' bounds and
   any budget reference pin stay in `its_func.sdc` (`doc/integration.rst`).
 - The spare clusters' tie nets hold 36 inputs each, which the repair
   reports and leaves (`tools/README.rst`).
-- The fix's directed test checks that a refused MAPTI sends no message, but
-  a MAPTI sends none in release 1.2 either; the hazard of the old rule, a
-  set-pending message for an INTID below 8192, is covered by the MSIs that
-  the test sends after each refusal. An ITE that software writes into memory
-  with an INTID below 8192 is still translated, and MOVI and DISCARD act on
-  it: the specification does not rule on such an entry, and no test covers
-  it.
-- The ECO's join points come from a simulation of the cones
-  (`make eco-join-points`), which finds candidates only; the routed
-  equivalence proof against the patched RTL is what decides. The same proof
-  of release 1.2's netlist against the patched RTL ends undecided rather
-  than with a trace, which the ECO's checks count as the refusal it must
-  give.
-- Used spares leave cluster 7 with 2 NOR2 and no AO21 and cluster 12 with
-  no AO21, so the reach to the nearest AO21 grew from 31.6 to 36.6 um, still
-  within the 45 um bound.
+- The SRAM views are typical only, so every timing and power figure of a
+  path through a macro is an estimate, and the macros' GDS cells are empty.
+- CI takes about 22 minutes, over the 20-minute aim, because sign-off's
+  mutant check compiles and runs the mutated design for most of it.
 
 ## Using the repository
 
@@ -175,22 +178,18 @@ Test command: `make ci`
 `make ci` runs sign-off's checks of the RTL and testbench with coverage and
 mutants, the project's own mutants, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks, the
-floorplan check and the spare check, and the lock, design and bench checks
-of the ECO's configuration on its patched copy. It needs about 22 minutes
-and 27 GB.
+floorplan check and the spare check. It needs about 22 minutes and 27 GB.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
-| `make bench` | the testbench's twelve runs on the RTL | 5 minutes on 4 threads, mostly the build |
+| `make bench` | the testbench's twelve runs on the RTL, at the clk period of `design.json` | 5 minutes on 4 threads, mostly the build |
+| `make final` | synthesis and layout to the routed database, DEF and netlist | 5 minutes |
 | `make handoff` | synthesis, layout to GDS and every hand-off view, into `build/its/handoff/` | 10 minutes |
 | `make handoff-check` | reads every view back against the routed layout | 1.5 minutes after `handoff` |
+| `make checks` | the own clock, trunk and cell checks, the cell check with the leakage of the SLVT cells | 2 minutes after `handoff` |
 | `make check-spares` | the spare clusters of the placed design against the plan, with two bad copies | 20 seconds after `place` |
-| `make signoff` | clones the committed design, rebuilds release 1.2 and signs it off with the own checks, then builds the fix of release 1.3 on it and signs that off too | 80 minutes, 27 GB (whole9; whole8, release 1.2 alone, took 56) |
-| `make eco` | the metal-only fix of release 1.3 on release 1.2's routed database, to GDS, in `build/eco1/` | 5 minutes after `handoff` |
-| `make eco-handoff` | the fix's hand-off views, into `build/eco1/handoff/` | 4 minutes after `eco` |
-| `make eco-checks` | the own checks on the fix's database, each with its bad input | 15 minutes after `eco-handoff` |
-| `make eco-masks` | GDS of release 1.2 against the fix's, layer by layer | 2 minutes after `eco` |
-| `make eco-join-points` | nets where the fix's condition can join release 1.2's netlist | 30 seconds |
+| `make signoff` | clones the committed design, rebuilds it and signs it off with the own checks; a metal-only fix in `eco/` is then built and signed off on it | 34 minutes (whole10) |
+| `make eco` and the other `eco-` targets | a metal-only fix on the routed database, as for release 1.3 (`doc/plan.rst` section 16); they stop while `eco/` holds no fix | |
 | `make unit-sizes` | synthesized cells of each unit, for the size plan | 1 minute |
 | `make hold-buffers` | the routed design's hold buffers by the pins they reach | 1 minute after `handoff` |
 | `make hold-causes` | scan links, estimated and extracted slack of every endpoint, and placement repair buffers, summed up | 6 minutes after `handoff` |
@@ -198,24 +197,23 @@ and 27 GB.
 | `make model` | the Murphi protocol models, outside CI; needs Debian's `rumur` package | 5 minutes |
 
 Everything is built under `build/`.
-`make signoff SIGNOFF_RECORD=--record` also writes `runs/signoff.csv`, with
-the figures of both configurations.
+`make signoff SIGNOFF_RECORD=--record` also writes `runs/signoff.csv`.
 
 ## Documents
 
 - `doc/interface.rst`: ports, registers and behaviour (the specification).
 - `doc/plan.rst`: the design plan, with the floorplan, clocking, power grid,
-  budgets, sizing, the RTL freeze and the releases.
+  budgets, sizing, spares, the RTL freeze, the releases, release 1.3's metal
+  fix (section 16) and the 1.1 GHz speed grade (section 17).
 - `doc/integration.rst`: notes for chip integration on the hand-off views,
-  with the spare cells and what release 1.3 changes;
+  with the spare cells and what releases 1.3 and 2.0 change;
   `doc/figures/its_spares.png` shows the clusters and
-  `doc/figures/its_eco1.png` the wires of the fix.
+  `doc/figures/its_eco1.png` the wires of release 1.3's fix.
 - `doc/design_review.rst`: review findings and the test or run for each.
 - `model/README.rst`: the Murphi models.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided
-  something; `runs/eco1.rst` holds the ECO's runs and its release run.
-- `eco/`: the fix of release 1.3, as patches to the RTL and testbench and
-  the spare wiring that `flow/metal_eco.mk` applies.
+  something; `runs/speed1.rst` holds the speed grade's runs and
+  `runs/whole10.rst` its release run.
 
 ## Tools
 
