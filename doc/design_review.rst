@@ -103,10 +103,10 @@ a review of its own (section 4).
 ID    Severity Failing case                                   Fix                                          Covered by
 ===== ======== ============================================== ============================================ ==========================================
 S1    major    The spares' reach bounds (45 and 80 um) rest   Reach derived again from release 2.0's own   spare check of the routed design at the
-               on 200 and 302 ps of slack at 1.111 ns; at     routed slack: SLVT spares, a cluster on      new bounds (29 and 41 um) in release run
-               0.909 ns both fall by 202 ps, leaving no wire  every lattice site, bounds 29 and 41 um,     whole10; derivation in plan section 13.3
-               for a fix, while the spare check, which        fix capacity stated                          with the slack of run s3 and of whole10
-               measures distance only, still passes
+               on 200 and 302 ps of slack at 1.111 ns; at     routed slack: SLVT spares, a cluster on      new bounds (42 and 43 um, after V4 and
+               0.909 ns both fall by 202 ps, leaving no wire  every lattice site, bounds 42 and 43 um,     V5) in release run whole11; derivation
+               for a fix, while the spare check, which        fix capacity stated and reported by the      in plan section 13.3 with the slack of
+               measures distance only, still passes           spare check                                  whole10 and of run s3
 S2    major    The chip grid keeps 1.5% of the 3% and the     Locked drop limit of 1.5% per rail, the      sign-off ir check in release run whole10
                block dropped 1.49%; at 1.1 GHz the power      block's share; core M5 at 5.4 um and the
                scales by 1.22, the block drops about 1.8%,    replay buffer's M5 at 1.35 um
