@@ -68,4 +68,5 @@ s4 (speed1.rst)                  ECO          +50.4     0        +7.4      0    
 whole10 (whole10.rst)            sign-off     +43.8     0        +7.8      0         0      19,782    35,578  77935d0
 rel5 (whole10.rst)               release      +43.8     0        +7.8      0         0      19,782    35,578  77935d0
 whole11 (whole10.rst)            sign-off     +43.8     0        +7.8      0         0      19,782    35,578  d83a408
+rel6 (whole10.rst)               release      +43.8     0        +7.8      0         0      19,782    35,578  d83a408
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

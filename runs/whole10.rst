@@ -292,3 +292,11 @@ The ten registers of the control units without two fixes within reach are
 nine read-response bits of the register file (resp_rdata_q) and one ITT bit
 of the executor (itt_q[13]), at the west edge, where only three clusters
 lie within 42 um.
+
+``signoff run signoff/its.toml --release`` on whole11's rebuild (run rel6,
+26 minutes) passed as well:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS its: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

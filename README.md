@@ -168,8 +168,6 @@ Open, none of which stands in the pending list:
   reports and leaves (`tools/README.rst`).
 - The SRAM views are typical only, so every timing and power figure of a
   path through a macro is an estimate, and the macros' GDS cells are empty.
-- CI takes about 22 minutes, over the 20-minute aim, because sign-off's
-  mutant check compiles and runs the mutated design for most of it.
 
 ## Using the repository
 
@@ -178,7 +176,9 @@ Test command: `make ci`
 `make ci` runs sign-off's checks of the RTL and testbench with coverage and
 mutants, the project's own mutants, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks, the
-floorplan check and the spare check. It needs about 22 minutes and 27 GB.
+floorplan check and the spare check. A run of `.ci/run` from a clean clone
+of commit bd87da4 with an empty HOME passed in 17 minutes 31 seconds, most
+of it in sign-off's mutant check, which needs 28 GB while it compiles.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
