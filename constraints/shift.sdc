@@ -1,6 +1,7 @@
 # ============================================================================
-# shift.sdc : scan shift mode constraints
+# shift.sdc : scan shift mode constraints, 1.1 GHz grade
 # ============================================================================
 
-set its_mode shift
+set its_grade 1100
+set its_mode  shift
 source [file join [file dirname [info script]] mode.tcl]
