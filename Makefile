@@ -43,9 +43,32 @@ own-mutants-parallel:
 
 ci-function: signoff-function
 
+# ---- the 900 MHz grade -----------------------------------------------------------
+# Its lock and design description; the bench at its period runs in make
+# signoff. The two descriptions must differ only in the clk period, and the
+# check must refuse a description that has lost a bench run and the 1.1 GHz
+# description given as the 900 MHz one.
+GRADE_CHECK     := python3 flow/check_grades.py design.json signoff/its.limits.toml
+GRADE_CHECK_DIR := $(BUILD)/check_grades
+
+.PHONY: check-grades
+check-grades:
+	$(GRADE_CHECK) design_900.json signoff/its_900.limits.toml
+	mkdir -p $(GRADE_CHECK_DIR)
+	python3 -c 'import json, sys; d = json.load(open("design_900.json")); d["bench"]["plusargs"].pop(); \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(GRADE_CHECK_DIR)/short_bench.json
+	@for bad in $(GRADE_CHECK_DIR)/short_bench.json design.json; do \
+	    if $(GRADE_CHECK) $$bad signoff/its_900.limits.toml > $(GRADE_CHECK_DIR)/bad.log; then \
+	        echo "check_grades passed $$bad as the 900 MHz description"; exit 1; \
+	    else \
+	        grep MISS $(GRADE_CHECK_DIR)/bad.log; echo "check_grades refused $$bad as the 900 MHz description, as it must"; \
+	    fi; \
+	done
+	$(SIGNOFF) run signoff/its_900.toml --only lock,design --out $(SIGNOFF_OUT)/design_900
+
 ci-layout:
 	$(MAKE) own-mutants-parallel
-	$(MAKE) -j1 place equivalence check-floorplan check-spares early
+	$(MAKE) -j1 check-grades place equivalence check-floorplan check-spares early
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout

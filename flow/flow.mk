@@ -371,7 +371,6 @@ gds: $(FINAL_GDS)
 HANDOFF_DIR    := $(ITS_BUILD)/handoff
 VIEW_SDC_DIR   := $(ITS_BUILD)/view_constraints
 VIEW_SDC       := $(VIEW_SDC_DIR)/func.sdc
-VIEW_SHIFT_SDC := $(VIEW_SDC_DIR)/shift.sdc
 TRUNK_REPORT   := $(HANDOFF_DIR)/$(TOP)_clock_trunk.txt
 
 export HANDOFF_DIR
@@ -379,9 +378,22 @@ export HANDOFF_DIR
 $(HANDOFF_DIR):
 	mkdir -p $@
 
+# ---- speed grades ------------------------------------------------------------------
+# One layout ships in two grades. It is built with the constraints of the
+# 1.1 GHz grade; each grade has its own mode files, sign-off configuration
+# and hand-off constraints. The timing views of the 900 MHz grade are
+# written beside the shipped ones and compared with them.
+GRADES          := 1100 900
+BUILT_GRADE     := 1100
+GRADE_VIEW_DIR  := $(ITS_BUILD)/views_900
+
+grade_suffix = $(if $(filter-out $(BUILT_GRADE),$(1)),_$(1))
+grade_sdc    = $(VIEW_SDC_DIR)/$(2)$(call grade_suffix,$(1)).sdc
+grade_limits = signoff/its$(call grade_suffix,$(1)).limits.toml
+
 # ---- constraints of the views ------------------------------------------------------
-# A copy of the constraints of both modes without the driving cells, which
-# the timing model would count into every arc.
+# A copy of the constraints of both modes and grades without the driving
+# cells, which the timing model would count into every arc.
 $(VIEW_SDC): $(SDC_FILES)
 	rm -rf $(VIEW_SDC_DIR)
 	mkdir -p $(VIEW_SDC_DIR)
@@ -390,41 +402,62 @@ $(VIEW_SDC): $(SDC_FILES)
 	! grep -l set_driving_cell $(VIEW_SDC_DIR)/*
 
 # ---- timing views, parasitics, abstract ----------------------------------------------
-# One session a corner and mode. The slow functional session also writes the
-# LEF abstract and the constraints of each mode as the timer holds them. The
-# shift session of a corner reads the parasitics that the functional one
-# extracted. The functional views keep their names without a mode.
+# One session a corner, mode and grade, each grade into its own folder. The
+# functional session of a corner extracts the parasitics, which the shift
+# session of that corner and grade reads, so that the sessions of the two
+# grades differ only in their constraints. The slow functional session of
+# the built grade also writes the LEF abstract, and the slow functional
+# session of each grade writes the constraints of both modes as the timer
+# holds them. The functional views keep their names without a mode.
 VIEW_FILES = $(call stage_db,final) $(VIEW_SDC) $(FLOW_DIR)/views.tcl | $(HANDOFF_DIR)
 
 view_name = $(if $(filter-out func,$(1)),$(1)_)$(2)
 
+# corner, libraries, role, mode, grade, folder, abstract
 define view_rule
-$(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib: $(VIEW_FILES) $(5)
+$(6)/$(TOP)_$(call view_name,$(4),$(1)).lib: $(VIEW_FILES) $(if $(filter shift,$(4)),$(6)/$(TOP)_$(1).spef)
+	mkdir -p $(6)
 	VIEW_DB=$(call stage_db,final) VIEW_LIBS="$(2)" VIEW_ROLE=$(3) VIEW_CORNER=$(1) VIEW_MODE=$(4) \
-	    VIEW_SDC=$(VIEW_SDC_DIR)/$(4).sdc VIEW_SHIFT_SDC=$(VIEW_SHIFT_SDC) \
-	    $(PNR_CMD) -log $(PNR_DIR)/views_$(call view_name,$(4),$(1)).log $(FLOW_DIR)/views.tcl
+	    VIEW_GRADE=$(5) VIEW_DIR=$(6) VIEW_ABSTRACT=$(7) \
+	    VIEW_SDC=$(call grade_sdc,$(5),$(4)) VIEW_SHIFT_SDC=$(call grade_sdc,$(5),shift) \
+	    $(PNR_CMD) -log $(PNR_DIR)/views_$(5)_$(call view_name,$(4),$(1)).log $(FLOW_DIR)/views.tcl
 endef
 
-$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func))
-$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func))
-$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,$(HANDOFF_DIR)/$(TOP)_SS.spef))
-$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,$(HANDOFF_DIR)/$(TOP)_FF.spef))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func,1100,$(HANDOFF_DIR),1))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func,1100,$(HANDOFF_DIR),0))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,1100,$(HANDOFF_DIR),0))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,1100,$(HANDOFF_DIR),0))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func,900,$(GRADE_VIEW_DIR),0))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func,900,$(GRADE_VIEW_DIR),0))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,900,$(GRADE_VIEW_DIR),0))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,900,$(GRADE_VIEW_DIR),0))
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/$(TOP)_SS.lib
+define spef_rule
+$(1)/$(TOP)_$(2).spef: $(1)/$(TOP)_$(2).lib
+	@test -f $$@
+endef
+$(foreach folder,$(HANDOFF_DIR) $(GRADE_VIEW_DIR),$(foreach corner,SS FF,$(eval $(call spef_rule,$(folder),$(corner)))))
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_SS.lib
 	@test -f $@
-$(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TOP)_FF.lib
-	@test -f $@
+
+GRADE_VIEWS := $(addprefix $(GRADE_VIEW_DIR)/$(TOP)_,SS.lib FF.lib shift_SS.lib shift_FF.lib SS.spef FF.spef)
 
 # ---- constraints that stand alone --------------------------------------------------
 # The project's constraints source a file of the sign-off installation, which
 # the chip team does not have. A written SDC that sources any file or names
 # /opt/ is refused, and the slow view is removed so that the session runs
 # again.
-HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+grade_sdcs = $(HANDOFF_DIR)/$(TOP)_func_$(1).sdc $(HANDOFF_DIR)/$(TOP)_shift_$(1).sdc
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(call grade_sdcs,$(grade)))
 
 sdc_alone = ! grep -HnE '(^|[;{[])[[:space:]]*source[[:space:]]|/opt/' $(1)
 
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_SS.lib
+$(call grade_sdcs,1100): $(HANDOFF_DIR)/$(TOP)_SS.lib
+	@test -f $@
+	@$(call sdc_alone,$@) || { echo "MISS: $@ does not stand alone"; rm -f $<; exit 1; }
+
+$(call grade_sdcs,900): $(GRADE_VIEW_DIR)/$(TOP)_SS.lib
 	@test -f $@
 	@$(call sdc_alone,$@) || { echo "MISS: $@ does not stand alone"; rm -f $<; exit 1; }
 
@@ -507,7 +540,7 @@ $(READ_BACK_DIR)/lef.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins $
 READ_BACK_ARCS := $(FLOW_DIR)/read_back_arcs.tcl
 
 READ_BACK_VIEW_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v READ_BACK_LEF=$(HANDOFF_DIR)/$(TOP).lef \
-                     READ_BACK_MODE=$(1) READ_BACK_SDC=$(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+                     READ_BACK_MODE=$(1) READ_BACK_SDC=$(HANDOFF_DIR)/$(TOP)_$(1)_$(BUILT_GRADE).sdc \
                      $(PNR_CMD) $(FLOW_DIR)/read_back_view.tcl
 
 define read_back_rule
@@ -520,7 +553,7 @@ $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).tcl: $(call stage_db,final) $(
 
 $(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).txt: $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).tcl \
         $(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-        $(HANDOFF_DIR)/$(TOP)_$(4).sdc $(FLOW_DIR)/read_back_view.tcl $(READ_BACK_ARCS)
+        $(HANDOFF_DIR)/$(TOP)_$(4)_$(BUILT_GRADE).sdc $(FLOW_DIR)/read_back_view.tcl $(READ_BACK_ARCS)
 	READ_BACK_DATA=$$< READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib VIEW_CORNER=$(1) \
 	    VIEW_LIBS="$(2)" READ_BACK_INPUTS="$(5)" READ_BACK_OUTPUTS="$(6)" READ_BACK_SECTION=$$@ \
 	    $(call READ_BACK_VIEW_CMD,$(4)) > $(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).log 2>&1 || \
@@ -533,11 +566,36 @@ $(eval $(call read_back_rule,SS,$(SLOW_LIBS),slow,shift,$(READ_BACK_SHIFT_INPUTS
 $(eval $(call read_back_rule,FF,$(FAST_LIBS),fast,shift,$(READ_BACK_SHIFT_INPUTS),$(READ_BACK_SHIFT_OUTPUTS)))
 
 # ---- each written SDC alone on the routed netlist --------------------------------------------
+# The file of each mode and grade is also held to the locked periods of its
+# grade: the clock periods, the bounds that follow them and the scan budgets.
 READ_BACK_SDC_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(PNR_CMD) $(FLOW_DIR)/read_back_sdc.tcl
+locked_periods = $$(python3 $(FLOW_DIR)/locked_periods.py $(call grade_limits,$(1)) $(2))
 
-$(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read_back_sdc.tcl | $(READ_BACK_DIR)
-	READ_BACK_SDC=$< READ_BACK_SECTION=$@ $(READ_BACK_SDC_CMD) > $(READ_BACK_DIR)/sdc_$*.log 2>&1 || \
+# The stem is MODE_GRADE.
+sdc_mode  = $(word 1,$(subst _, ,$(1)))
+sdc_grade = $(word 2,$(subst _, ,$(1)))
+
+$(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read_back_sdc.tcl \
+        $(FLOW_DIR)/locked_periods.py signoff/its.limits.toml signoff/its_900.limits.toml | $(READ_BACK_DIR)
+	periods="$(call locked_periods,$(call sdc_grade,$*),$(call sdc_mode,$*))" && \
+	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$< READ_BACK_SECTION=$@ $(READ_BACK_SDC_CMD) > $(READ_BACK_DIR)/sdc_$*.log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/sdc_$*.log; exit 1; }
+
+# ---- timing views of the two grades compared ---------------------------------------------
+# The views and parasitics of the 900 MHz grade must equal the shipped ones
+# after their first line, which names the writer, or differ only by the
+# rounding of the minimum period, so that one set serves both grades. The
+# tolerance is a tenth of the views' least printed step (0.01 ps).
+GRADE_VIEW_TOLERANCE := 0.001
+GRADE_VIEW_FILES     := $(addprefix $(TOP)_,SS.lib FF.lib shift_SS.lib shift_FF.lib SS.spef FF.spef)
+
+compare_grade_views = python3 $(FLOW_DIR)/compare_views.py $(GRADE_VIEW_TOLERANCE) $(1) $(2) $(GRADE_VIEW_FILES) > $(3)
+
+$(READ_BACK_DIR)/grades.txt: $(GRADE_VIEWS) $(addprefix $(HANDOFF_DIR)/,$(GRADE_VIEW_FILES)) $(FLOW_DIR)/compare_views.py \
+        | $(READ_BACK_DIR)
+	$(call compare_grade_views,$(GRADE_VIEW_DIR),$(HANDOFF_DIR),$@.new); \
+	tail -1 $@.new | grep -q '^RESULT ' || { cat $@.new; exit 1; }
+	mv $@.new $@
 
 # ---- scan chains traced again in the routed netlist ------------------------------------------
 READ_BACK_SCAN_CMD = STAGE_INPUT=$(HANDOFF_DIR)/$(TOP).v $(PNR_CMD) $(FLOW_DIR)/read_back_scan.tcl
@@ -555,7 +613,8 @@ $(READ_BACK_DIR)/spares.txt: $(SPARE_VIEW) $(call stage_db,final) $(FLOW_DIR)/re
 
 # ---- report -------------------------------------------------------------------------------------
 READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt view_shift_SS.txt view_shift_FF.txt \
-                                                 sdc_func.txt sdc_shift.txt scan.txt spares.txt)
+                                                 $(foreach grade,$(GRADES),sdc_func_$(grade).txt sdc_shift_$(grade).txt) \
+                                                 grades.txt scan.txt spares.txt)
 
 # Every section ends on its result line; one that does not was cut short.
 $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
@@ -607,15 +666,35 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	else \
 	    echo "the shift read-back did not refuse the functional view"; exit 1; \
 	fi
-	sed '/get_ports {msi_ready}/d' $(HANDOFF_DIR)/$(TOP)_func.sdc > $(BAD_DIR)/$(TOP)_func.sdc
-	@READ_BACK_SDC=$(BAD_DIR)/$(TOP)_func.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc.txt $(READ_BACK_SDC_CMD) > $(BAD_DIR)/sdc.log 2>&1; \
+	sed '/get_ports {msi_ready}/d' $(HANDOFF_DIR)/$(TOP)_func_1100.sdc > $(BAD_DIR)/$(TOP)_func_1100.sdc
+	@periods="$(call locked_periods,1100,func)" && \
+	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$(BAD_DIR)/$(TOP)_func_1100.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc.txt \
+	    $(READ_BACK_SDC_CMD) > $(BAD_DIR)/sdc.log 2>&1; \
 	if grep '^MISS' $(BAD_DIR)/sdc.txt; then \
 	    echo "the SDC read-back refused an output without a budget, as it must"; \
 	else \
 	    echo "the SDC read-back did not refuse an output without a budget"; exit 1; \
 	fi
-	echo 'set helpers /opt/signoff/sdc.tcl' | cat $(HANDOFF_DIR)/$(TOP)_shift.sdc - > $(BAD_DIR)/$(TOP)_shift.sdc
-	@for sdc in $(CONSTRAINTS_DIR)/func.sdc $(BAD_DIR)/$(TOP)_shift.sdc; do \
+	cp $(HANDOFF_DIR)/$(TOP)_func_1100.sdc $(BAD_DIR)/$(TOP)_func_900.sdc
+	@periods="$(call locked_periods,900,func)" && \
+	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$(BAD_DIR)/$(TOP)_func_900.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc_grade.txt \
+	    $(READ_BACK_SDC_CMD) > $(BAD_DIR)/sdc_grade.log 2>&1; \
+	if grep '^MISS' $(BAD_DIR)/sdc_grade.txt | head -4 | grep .; then \
+	    echo "the SDC read-back refused the 1.1 GHz functional SDC under the 900 MHz name, as it must"; \
+	else \
+	    echo "the SDC read-back did not refuse the 1.1 GHz functional SDC under the 900 MHz name"; exit 1; \
+	fi
+	mkdir -p $(BAD_DIR)/views_900
+	cp $(GRADE_VIEWS) $(BAD_DIR)/views_900/
+	cp $(GRADE_VIEW_DIR)/$(TOP)_FF.lib $(BAD_DIR)/views_900/$(TOP)_SS.lib
+	$(call compare_grade_views,$(BAD_DIR)/views_900,$(HANDOFF_DIR),$(BAD_DIR)/grades.txt)
+	@if grep '^MISS' $(BAD_DIR)/grades.txt; then \
+	    echo "the comparison of the grades' views refused the FF view in place of the SS view, as it must"; \
+	else \
+	    echo "the comparison of the grades' views did not refuse the FF view in place of the SS view"; exit 1; \
+	fi
+	echo 'set helpers /opt/signoff/sdc.tcl' | cat $(HANDOFF_DIR)/$(TOP)_shift_900.sdc - > $(BAD_DIR)/$(TOP)_shift_900.sdc
+	@for sdc in $(CONSTRAINTS_DIR)/func.sdc $(BAD_DIR)/$(TOP)_shift_900.sdc; do \
 	    if $(call sdc_alone,$$sdc); then \
 	        echo "the stand-alone test did not refuse $$sdc"; exit 1; \
 	    else \
@@ -774,12 +853,34 @@ picture-spares: $(FINAL_DEF)
 	mkdir -p $(dir $(SPARES_PICTURE))
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(SPARES_PICTURE) $(PICTURE_CMD) $(FLOW_DIR)/picture_spares.tcl
 
+# ---- the rebuilt layout against a release's files ---------------------------------------
+# make compare-release RELEASE_FILES=FOLDER, a folder that holds a release's
+# its.def, its.v and its.gds. DEF and netlist must be the same bytes. The
+# GDS writer puts the time into the header, so the GDS is compared by
+# content, and the comparison must refuse a copy with one shape moved.
+COMPARE_DIR := $(ITS_BUILD)/compare
+
+.PHONY: compare-release
+compare-release: $(FINAL_GDS)
+	@test -n "$(RELEASE_FILES)" || { echo "compare-release: RELEASE_FILES is not set"; exit 1; }
+	mkdir -p $(COMPARE_DIR)
+	cmp $(FINAL_DEF) $(RELEASE_FILES)/$(TOP).def
+	cmp $(FINAL_NETLIST) $(RELEASE_FILES)/$(TOP).v
+	$(GDS_CMD) $(FLOW_DIR)/compare_gds.py $(FINAL_GDS) $(RELEASE_FILES)/$(TOP).gds
+	$(GDS_CMD) $(FLOW_DIR)/compare_gds.py --move-one $(FINAL_GDS) $(COMPARE_DIR)/moved.gds
+	@if $(GDS_CMD) $(FLOW_DIR)/compare_gds.py $(COMPARE_DIR)/moved.gds $(RELEASE_FILES)/$(TOP).gds > $(COMPARE_DIR)/moved.log; then \
+	    echo "compare_gds passed a GDS with one shape moved"; exit 1; \
+	else \
+	    tail -1 $(COMPARE_DIR)/moved.log; echo "compare_gds refused a GDS with one shape moved, as it must"; \
+	fi
+	@echo "compare-release: DEF and netlist are the same bytes, the GDS the same content"
+
 # ============================================================================
 # Sign-off from a clean checkout
 # ============================================================================
 # The committed design is cloned into the build folder, built to GDS and its
-# views there, and checked by the sign-off command and the project's own
-# checks. A metal-only fix in eco/ (flow/metal_eco.mk) is then built on that
+# views there, and checked by the sign-off command in the configuration of
+# each speed grade and by the project's own checks. A metal-only fix in eco/ (flow/metal_eco.mk) is then built on that
 # release database and signed off in the same way.
 CLEAN_DIR := $(BUILD)/clean
 
@@ -799,10 +900,12 @@ signoff:
 	if [ -n "$(SIGNOFF_RECORD)" ]; then cp $(CLEAN_DIR)/runs/signoff.csv runs/signoff.csv || status=1; fi; \
 	exit $$status
 
-# The project's checks run whatever the sign-off command finds.
+# Both grades are signed off on the one layout, one configuration after the
+# other, and the project's checks run whatever the sign-off command finds.
 signoff-here: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
+	$(SIGNOFF) run signoff/its_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its_900 || status=1; \
 	$(MAKE) -k check-floorplan check-spares-routed checks reset-x scan-shift-routed equivalence-routed handoff-check \
 	    hold-buffers || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : timing view, parasitics and abstract of one corner
+# views.tcl : timing view and abstract of one corner and grade
 # ============================================================================
 
 proc setting {name} {
@@ -27,12 +27,14 @@ set ::clock_tree_built 1
 read_sdc [setting VIEW_SDC]
 
 # ---- parasitics --------------------------------------------------------------
-# The functional session extracts each corner, and the shift session reads
-# the file that it wrote.
+# The functional session of each grade extracts each corner into its own
+# folder, and the shift session of that grade reads the file that it wrote.
 set mode      [setting VIEW_MODE]
 set corner    [setting VIEW_CORNER]
+set grade     [setting VIEW_GRADE]
 set top       [setting TOP]
-set directory [setting HANDOFF_DIR]
+set handoff   [setting HANDOFF_DIR]
+set directory [setting VIEW_DIR]
 if {$mode eq "func"} {
     extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
     write_spef $directory/${top}_$corner.spef
@@ -43,19 +45,22 @@ read_spef $directory/${top}_$corner.spef
 # The functional views keep the names without a mode.
 set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 write_timing_model -library_name ${top}_$name -cell_name $top $directory/${top}_$name.lib
-set timing [setting PNR_DIR]/reports/views_${name}_timing.txt
+set timing [setting PNR_DIR]/reports/views_${grade}_${name}_timing.txt
 report_checks -path_delay max -format end -group_path_count 5 > $timing
 report_checks -path_delay min -format end -group_path_count 5 >> $timing
 
 # ---- abstract and constraints, from the slow functional session --------------
-# The timer writes each mode's constraints flat, so that they stand alone.
-# The shift mode is read last, into a mode of its own, once everything of
-# the functional mode is written.
+# The timer writes each mode's constraints flat, so that they stand alone,
+# with the grade in the file name. The shift mode is read last, into a mode
+# of its own, once everything of the functional mode is written. The
+# abstract is written once, for both grades.
 if {$mode eq "func" && [setting VIEW_ROLE] eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $directory/$top.lef
-    write_sdc $directory/${top}_func.sdc
+    if {[setting VIEW_ABSTRACT]} {
+        write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+    }
+    write_sdc $handoff/${top}_func_$grade.sdc
 
     set_mode shift
     read_sdc -mode shift [setting VIEW_SHIFT_SDC]
-    write_sdc $directory/${top}_shift.sdc
+    write_sdc $handoff/${top}_shift_$grade.sdc
 }
