@@ -10,8 +10,9 @@ finding below was shown with a failing case, and the plan was changed. The
 table gives the failing case, its severity, the fix, and the test or run that
 covers it. Findings R1 to R12 come from the first review, C1 to C5 from a second
 reading of the plan, and M rows from the Murphi models. Findings S1 to S4 come
-from the review of the 1.1 GHz speed grade (section 3), and V1 to V10 from
-the review of the plan as changed for it (section 4).
+from the review of the 1.1 GHz speed grade (section 3), V1 to V10 from
+the review of the plan as changed for it (section 4), and T1 to T5 from the
+review of the sign-off of one layout at both grades (section 5).
 
 2 Findings
 ==========
@@ -174,4 +175,38 @@ V10   minor    The reliability of the two-flop synchronizers  None: the kit's Li
                at the shorter period was not derived; each    the resolution of its flops, so the
                loses 202 ps of resolution time                reliability was not derived; a stage keeps
                                                               about 800 ps of a cycle to resolve
+===== ======== ============================================== ============================================ ==========================================
+
+5 Review of the two-grade sign-off
+==================================
+
+The sign-off of release 2.0's layout at the 900 MHz grade as well, with the
+limits of that grade, was reviewed in one pass given the requirements, the
+job, the limits and the project at release 2.0. The pass hunted faults in
+the configuration, the views and the records. Its findings are below.
+
+===== ======== ============================================== ============================================ ==========================================
+ID    Severity Failing case                                   Fix, or the reason for none                  Covered by
+===== ======== ============================================== ============================================ ==========================================
+T1    major    A timing view's read-back compares port arcs,  Each grade's written SDC is held to that     SDC read-back of both grades in make
+               insertion and minimum period, none of which    grade's locked periods: clk period, the      handoff-check (release run whole12), with
+               depends on the period, so a 900 MHz view read  reset and crossing bounds and the scan       its refusal of the 1.1 GHz SDC under the
+               against 1.1 GHz timing agrees on every arc;    budgets. The views of both grades are        900 MHz name; the comparison of the two
+               the SDC read-back failed only on a read error  written and compared, and one set ships      sets of views
+               or an unconstrained endpoint                   while they agree
+T2    major    A release commit holds the previous release's  The README names for each release the        README release table; plain make signoff
+               runs/signoff.csv, so a plain make signoff of   records commit, whose runs/signoff.csv holds of release 2.1's records commit
+               it compares against the older record and fails the release's own figures, and says that
+                                                              --record writes the record without comparing
+                                                              it; the lock is checked in the working
+                                                              checkout only
+T3    minor    The GDS writer puts the time into the header,  DEF and routed netlist are compared with     make compare-release on the rebuild of
+               so cmp against release 2.0's GDS always fails, cmp, the GDS by content (make                whole12 against release 2.0's files from
+               and make signoff removes the files to compare  compare-release); release 2.0's files were   run whole11
+               with                                           copied aside first
+T4    minor    Each scan port has 40% of its clock's period,  The interface budgets are the same in ps;    SDC read-back of both grades (scan
+               so 363.6 ps at 0.909 ns and 444.4 ps at 1.111  the scan budgets follow the period, and the  budgets, 32 ports each)
+               ns; "every budget the same in ps" was false    integration notes list what differs
+T5    minor    The CI bound allowed 22 minutes against the    CI stays within 20 minutes                   a clean-clone run of .ci/run, recorded in
+               requirements' aim of 20                                                                     the README
 ===== ======== ============================================== ============================================ ==========================================

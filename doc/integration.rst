@@ -4,13 +4,17 @@ ITS command processor: integration
 
 The block ``its`` is handed to chip integration as a hard macro with its own
 timing views. It is flat, with nine SRAM macros inside, and is placed once in
-each I/O quadrant. Release 2.0 is the 1.1 GHz speed grade of the block, with
-clk at 0.909 ns at SS, in the outline and with the pins of release 1.3, the
-last of the 900 MHz grade. The figures below are from its release run, whole10,
-which rebuilt the layout from a clean clone and signed it off; run whole11
-rebuilt the same layout at the release commit and gave the same figures. Section 11
-gives what release 1.3 changed against release 1.2, and section 12 what
-release 2.0 changes for chip integration.
+each I/O quadrant. The same die ships in two speed grades: the 1.1 GHz
+grade, with clk at 0.909 ns at SS, and the 900 MHz long-life grade, with
+clk at 1.111 ns. Release 2.0 is the layout of the 1.1 GHz grade, in the
+outline and with the pins of release 1.3, the last layout of the 900 MHz
+grade, and release 2.1 signs that same layout off at both grades. The
+figures below are from release 2.0's run whole10; run whole12 rebuilt the
+same layout at release 2.1's commit and gave the same figures, and the
+900 MHz figures come from its configuration its_900. Section 11 gives what
+release 1.3 changed against release 1.2, section 12 what release 2.0
+changes for chip integration, and section 13 which views belong to which
+grade.
 
 1 Views
 =======
@@ -31,8 +35,11 @@ its_shift_SS.lib          timing view of the scan shift mode at SS
 its_shift_FF.lib          timing view of the scan shift mode at FF
 its_SS.spef, its_FF.spef  extracted parasitics of each corner
 its.v                     routed netlist
-its_func.sdc              functional constraints as the timer held them
-its_shift.sdc             scan shift constraints as the timer held them
+its_func_1100.sdc         functional constraints of the 1.1 GHz grade as the
+                          timer held them
+its_shift_1100.sdc        scan shift constraints of the 1.1 GHz grade
+its_func_900.sdc          functional constraints of the 900 MHz grade
+its_shift_900.sdc         scan shift constraints of the 900 MHz grade
 its.pins                  pin order on each edge
 its_clock_trunk.txt       clock trunk wire by layer
 its_scan_chains.txt       scan chains flop by flop in shift order, with the
@@ -50,14 +57,16 @@ same corner extracted. A timing model holds none of the clock periods, port
 budgets and case values of its constraints, so the shift views carry the
 same arcs as the functional views and differ from them only in the library
 name (its_shift_SS, its_shift_FF). The scan shift timing of a chip top
-therefore comes from ``its_shift.sdc`` applied with the shift views. Like
+therefore comes from the shift constraints applied with the shift views. Like
 the functional views, they keep setup and hold arcs at the functional
 inputs, which in shift mode reach only data pins that scan_en deselects.
 
 The written constraints are flat and stand alone: they source no file.
-From release 2.0 they set clk at 0.909 ns, and the views are written from
-them at that period. A timing model holds no clock period, so a chip top
-takes the period from ``its_func.sdc``. The constraints carry the slow
+Each grade has its own, with the grade in the file name: clk at 0.909 ns in
+``its_func_1100.sdc`` and at 1.111 ns in ``its_func_900.sdc``. A timing
+model holds no clock period, so a chip top takes the period from the
+functional constraints of its grade, and the one set of timing views serves
+both grades (section 13). The constraints carry the slow
 corner's derates (late cell derate 1.09 with the aging,
 1.14 on the SRAM macros), so a session at FF must set the fast corner's
 own.
@@ -94,15 +103,16 @@ for each net, running north to south over the whole die. Signals use M1 to
 M7 only, and M8 and M9 carry power. A chip grid on M9 or above must connect
 to every strap.
 
-At the workload's activity the block draws 45.16 mW at TT, 40.29 mW of it in
-the macros, which carry the power of their Liberty views and the
-specification's figure for each macro scaled to 1.1 GHz (1.47 mW for each
-256x64, 2.45 mW for the 64x256 and 0.62 mW for each smaller macro). The
-drops of the block and the chip grid add, and the specification allows 3%
-per rail for both. The block keeps 1.5% of it, and its own static drop is
-1.27% on VDD and 1.01% on VSS with every strap fed, both at the replay
-buffer (u_replay_buf). The chip grid above the block must keep its own drop
-within 1.5%, the rest of the 3%, as before.
+At the workload's activity of the 1.1 GHz grade the block draws 45.16 mW
+at TT, 40.29 mW of it in the macros, which carry the power of their
+Liberty views and the specification's figure for each macro scaled to
+1.1 GHz (1.47 mW for each 256x64, 2.45 mW for the 64x256 and 0.62 mW for
+each smaller macro). The drops of the block and the chip grid add, and the
+specification allows 3% per rail for both. The block keeps 1.5% of it, and
+its own static drop is 1.27% on VDD and 1.01% on VSS with every strap fed,
+both at the replay buffer (u_replay_buf). The chip grid above the block
+must keep its own drop within 1.5%, the rest of the 3%, as before. The
+900 MHz grade draws less and drops less (section 13).
 
 Inside the block the M5 straps are closer from release 2.0: 5.4 um over the
 core and 1.35 um over the replay buffer (plan, section 9). The M8 and M9
@@ -146,10 +156,10 @@ Every input is registered first and every output comes from a register.
 The ready inputs of outgoing channels (redist_msg_ready, axi_awready,
 axi_wready, axi_arready) each pop a two-entry queue at the edge. The budgets
 below are the delays outside the block, counted from the mean clock arrival
-at the block's registers. In ``its_func.sdc`` they are set with a reference
-pin on a register of each interface, so they follow the tree. They are the
-same in ps as for the 900 MHz grade, so at 0.909 ns the paths inside the
-block have 202 ps less (plan, section 7.2).
+at the block's registers. In the functional constraints they are set with a
+reference pin on a register of each interface, so they follow the tree.
+They are the same in ps in both grades, so at 0.909 ns the paths inside the
+block have 202 ps less than at 1.111 ns (plan, section 7.2).
 
 ================ ======= ========================================
 Interface        Clock   Input and output delay outside the block
@@ -172,8 +182,9 @@ released through synchronizers in the block. The constraints bound each to
 its synchronizer with a maximum delay of one period of its clock. The timing
 views hold no such bound, since the timing model keeps no path exception,
 and give only the synchronizer's own recovery arc. A chip top must
-therefore keep the bound from ``its_func.sdc``, which is 0.909 ns for rst_n
-from release 2.0.
+therefore keep the bound from the functional constraints of its grade,
+which is 0.909 ns for rst_n in ``its_func_1100.sdc`` and 1.111 ns in
+``its_func_900.sdc``.
 
 rst_n also resets the AXI4 manager, so the subordinate must reset its channel
 state with it. For 256 cycles after a core reset ends, msi_ready stays low,
@@ -186,7 +197,8 @@ resets of its message.
 ======
 
 Scan uses 16 chains of the kit's scan flops, shifted at 100 MHz with
-scan_en and scan_mode both at 1 (``its_shift.sdc``). Chains 0 to 14 are on
+scan_en and scan_mode both at 1 (``its_shift_1100.sdc`` or
+``its_shift_900.sdc``, which hold the same constraints). Chains 0 to 14 are on
 clk and chain 15 on pclk. Chain i runs from scan_in[i] to scan_out[i]. In
 functional mode scan_en and scan_mode must be held at 0.
 
@@ -287,7 +299,7 @@ cells (1.09) where the block derates its wires as nets (1.05).
 
 The shift views are compared in the same way with flat timing of the
 routed block in shift mode, and the top that holds a shift view takes the
-budgets of ``its_shift.sdc``. The compared arcs are the setup and hold of
+budgets of the shift constraints. The compared arcs are the setup and hold of
 scan_in[0] (clk) and scan_in[15] (pclk), the clock-to-output delays of
 scan_out[0] and scan_out[15], and one output of each interface, which
 toggles as its register shifts. The functional inputs are not compared,
@@ -330,8 +342,14 @@ given above. Because the two modes give the same arcs, a functional view
 given in place of a shift view agrees on every compared arc as well, and
 the read-back refuses it by its library name alone.
 
-Both written constraint files read alone on the routed netlist with no
-message and no unconstrained endpoint. The scan chains are traced again in
+Each of the four written constraint files reads alone on the routed
+netlist with no message and no unconstrained endpoint, and is held to the
+locked periods of its grade: the clk and pclk periods, the one-period
+bounds of the resets and the APB crossing, and the budgets of all 32 scan
+ports (40% of their clock's period). The 1.1 GHz functional constraints
+given under the 900 MHz name are refused. The timing views and parasitics
+of the 900 MHz grade are written in sessions of their own and compared
+with the shipped ones (section 13). The scan chains are traced again in
 the routed netlist, from each scan output back to its scan input, and must
 match the chain description in number, clock, ports and length, with the
 same flops in the same order and the same polarities. The spare list is
@@ -438,3 +456,71 @@ shift with ``its_shift.sdc`` sees those paths relaxed. The block's share
 of static drop is 1.5% per rail, and the chip grid keeps the other 1.5%
 (section 3). The SLVT cells add leakage, which the power of section 3
 includes.
+
+13 Speed grades
+===============
+
+From release 2.1 the one layout of release 2.0 is signed off at both
+grades, on the same rebuild (run whole12), and handed over once. The
+written constraints carry the grade in the file name, so that those of
+release 2.0 (``its_func.sdc``, ``its_shift.sdc``) are now
+``its_func_1100.sdc`` and ``its_shift_1100.sdc``, with the same content.
+The table below gives which views belong to which grade.
+
+========================= ============= ===========================================
+View                      Grade         Note
+========================= ============= ===========================================
+its.gds, its.lef, its.v,  both          one layout
+its.pins
+its_SS.spef, its_FF.spef  both          one extraction
+its_SS.lib, its_FF.lib,   both          written for each grade and compared: equal
+its_shift_SS.lib,                       after the first line, except the FF
+its_shift_FF.lib                        minimum period of clk, which differs by
+                                        0.00012 ps of rounding
+its_func_1100.sdc         1.1 GHz       clk at 0.909 ns
+its_func_900.sdc          900 MHz       clk at 1.111 ns
+its_shift_1100.sdc,       1.1 GHz,      the same constraints: both clocks at
+its_shift_900.sdc         900 MHz       10 ns in shift mode
+its_scan_chains.txt,      both          one layout
+its_spares.txt,
+its_clock_trunk.txt
+========================= ============= ===========================================
+
+A timing model holds no period, budget or path exception, so the timing
+views are the same for both grades, and a chip top chooses the grade by
+the functional constraints that it applies with them. Besides the clk
+period, the functional constraints differ only in what follows the period,
+as the table below gives.
+
+================================================ ============ ============
+Constraint                                       1.1 GHz      900 MHz
+================================================ ============ ============
+clk period                                       0.909 ns     1.111 ns
+bound of rst_n and presetn to the clk reset      0.909 ns     1.111 ns
+synchronizers
+bound of the APB held request and of pclk to     0.909 ns     1.111 ns
+the clk synchronizers
+budget of scan_in[0] to [14] and scan_out[0] to  363.6 ps     444.4 ps
+[14] (40% of the clk period)
+================================================ ============ ============
+
+The interface budgets (section 5) are the same in ps in both grades, and
+so are the pclk constraints, the uncertainty and the derates. The table
+below gives the power at each grade's workload and the static drop of
+each grade against the block's share of 1.5% per rail. Each grade's macro
+power is the specification's figure at that grade's clock. The figures
+are estimates, because the SRAM views are typical only.
+
+================================ ================ ================
+Figure (run whole12, TT)         1.1 GHz          900 MHz
+================================ ================ ================
+power at the workload            45.16 mW         37.18 mW
+of it in the macros              40.29 mW         33.15 mW
+leakage                          1.28 mW          1.28 mW
+static drop VDD / VSS            1.27 / 1.01%     1.04 / 0.83%
+share of the block, per rail     1.5%             1.5%
+================================ ================ ================
+
+The functional setup slack at SS is +43.8 ps at 1.1 GHz and +245.8 ps at
+900 MHz. Hold slack (+7.8 ps at FF), the clock tree figures of section 4
+and every shift-mode figure are the same in both grades.

@@ -15,8 +15,10 @@ redistributor.
 The block is one flat level named ``its`` (top module ``its``), built on ASAP7
 with LVT and SLVT cells and nine single-port SRAM macros. From release 2.0 the
 core clock runs at 0.909 ns (1.1 GHz) at the slow corner (SS, 0.63 V, 100 C)
-with the long-life derate. Releases 1.0 to 1.3 were the 900 MHz grade, at
-1.111 ns, and section 17 gives what the faster grade changed. The APB register
+with the long-life derate. Releases 1.0 to 1.3 were layouts of the 900 MHz
+grade, at 1.111 ns, and section 17 gives what the faster grade changed. From
+release 2.1 the one layout is signed off at both grades, and section 18
+gives what differs between them. The APB register
 port runs at 100 MHz on an asynchronous clock. The planned size
 is about 35,000 placed standard cells: the first estimate of 50,000 was
 corrected to 40,000 at RTL freeze and to 35,000 in release 1.1, which adds
@@ -198,7 +200,8 @@ in both modes.
 ======= ======= ====== ========== ======================================
 Mode    Clock   Port   Period     Case analysis
 ======= ======= ====== ========== ======================================
-func    clk     clk    0.909 ns   scan_en = 0, scan_mode = 0
+func    clk     clk    0.909 ns   scan_en = 0, scan_mode = 0; 1.111 ns
+                                  in the 900 MHz grade (section 18)
 func    pclk    pclk   10 ns
 shift   clk     clk    10 ns      scan_en = 1, scan_mode = 1
 shift   pclk    pclk   10 ns
@@ -222,8 +225,8 @@ its_reset_sync. Functional flops use synchronous reset from the synchronized
 signal, because the kit's scan flops have no asynchronous reset. rst_n and
 presetn are bounded by set_max_delay to their synchronizers with the hold
 check removed. Each bound is one period of the reset's own clock, taken from
-the period in the constraints (0.909 ns and 10 ns), so it follows a change of
-the clock.
+the period in the constraints (0.909 ns or 1.111 ns, and 10 ns), so it
+follows the grade.
 
 7 Timing budgets
 ================
@@ -941,12 +944,17 @@ Release Commit   Sign-off runs
                  layout at clk 0.909 ns of release 1.3's RTL, in its
                  outline and with its pins; whole10 and rel5 signed off the
                  same layout at 77935d0, before the spare check changed
+2.1     26505eb  whole12 (``make signoff``, both grades) and rel7 and rel8
+                 (release bars of its and its_900) on the same rebuild;
+                 release 2.0's layout, byte for byte, signed off at the
+                 1.1 GHz and the 900 MHz grade (section 18)
 ======= ======== ============================================================
 
-Releases 1.0 to 1.3 are the 900 MHz grade, signed off at clk 1.111 ns, and
-release 2.0 starts the 1.1 GHz grade. ``make signoff`` in a clean clone of a
-release's commit rebuilds that release; at 8e24279 it rebuilds release 1.2
-and the fix of release 1.3 on it.
+Releases 1.0 to 1.3 are layouts of the 900 MHz grade, signed off at clk
+1.111 ns, release 2.0 is the layout of the 1.1 GHz grade, and release 2.1
+signs that layout off at both grades. ``make signoff`` in a clean clone of
+a release's commit rebuilds that release; at 8e24279 it rebuilds release
+1.2 and the fix of release 1.3 on it.
 
 16 Metal-only fix of release 1.3
 ================================
@@ -1339,3 +1347,63 @@ at +43.9 ps, the other redistributor inputs at +43.8 ps, and every register
 path, macro path and output with more. The shift mode's setup slack grew
 because its reset and crossing bounds are now one period of its 10 ns
 clock, where 1.111 ns was written up to release 1.3.
+
+18 Speed grades
+===============
+
+The same die ships in two grades: the 1.1 GHz grade (clk 0.909 ns at SS),
+which the layout is built for, and the 900 MHz long-life grade of the
+specification (clk 1.111 ns at SS). Both grades share the corners, the
+aging derate, the uncertainty, the transition limits and the layout, so the
+one layout is signed off once in each grade's configuration (``its`` and
+``its_900``), on the same rebuild.
+
+18.1 What differs
+-----------------
+
+The grade is chosen by the variable its_grade, which each mode file sets
+and the clock file reads. Only the functional clk period and what is
+derived from it differ. The table below lists every constraint that
+depends on the grade.
+
+================================= ============ ============ ==================================
+Constraint                        1.1 GHz      900 MHz      Why it follows the period
+================================= ============ ============ ==================================
+clk period, func mode             0.909 ns     1.111 ns     the grade
+rst_n and presetn to the clk      0.909 ns     1.111 ns     the release must be seen in the
+reset synchronizers                                         cycle that samples it (section 6)
+APB held request and pclk to clk  0.909 ns     1.111 ns     the held word must settle before
+synchronizers                                               the synchronized request selects it
+scan_in and scan_out budgets of   363.6 ps     444.4 ps     40% of the chain's clock period
+the clk chains, func mode                                   in either mode
+================================= ============ ============ ==================================
+
+Everything else is the same in both grades: the interface budgets in ps
+(MSI, AXI4, redistributor, APB), because they are set by the neighbours'
+wires and registers (section 7.2); the pclk constraints; and the whole
+shift mode, whose clocks run at 10 ns in both grades. The design
+descriptions of the two grades differ only in the clk period, so the bench
+and the power workload run at each grade's period. The static drop is
+computed with each grade's macro power: the specification's figures at
+900 MHz, and those figures scaled by 1100/900 at 1.1 GHz (section 9). Both
+grades keep the block's share of 1.5% per rail.
+
+18.2 What follows for the figures
+---------------------------------
+
+The layout, its clock tree and its hold buffers are the same, and hold
+does not depend on the period, so both grades have the same hold slack.
+Every functional clk path that is bounded by one period gains the 202 ps
+by which the period grows, the port paths among them, because their
+budgets stay the same in ps. The scan ports gain only 60% of it (121 ps),
+since their budgets grow with the period. The pclk paths and the shift
+mode do not change. Power at the workload falls with the clock, and the
+static drop with the power.
+
+The timing views of both grades are written from the same layout, each
+grade in its own sessions, and compared. A timing model keeps no period or
+budget, so the two sets agree (the minimum period at FF differs by
+0.00012 ps of rounding), and one set of views serves both grades. Each
+grade has its own written constraints (its_func_1100.sdc,
+its_func_900.sdc and the two shift files), and the read-back holds each of
+them to its grade's locked periods.
