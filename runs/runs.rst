@@ -9,10 +9,11 @@ row ends. A record of each run is in the file named in the first column.
 Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
 marks a run of changes that were committed only after it.
 
-The figures of the last recorded whole sign-off run (whole11, release 2.0)
-are in runs/signoff.csv, which the sign-off command writes when ``make
-signoff`` is given ``SIGNOFF_RECORD=--record``. Release 1.3's figures,
-with those of its metal fix, are in the same file at its commit 8e24279.
+The figures of the last recorded whole sign-off run (whole12, release 2.1)
+are in runs/signoff.csv, under its for the 1.1 GHz grade and its_900 for
+the 900 MHz grade. The sign-off command writes them when ``make signoff``
+is given ``SIGNOFF_RECORD=--record``. Each release's own figures are in
+the same file at its records commit, which the README names.
 
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
 Run                              Stage        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Core um2  Cells   Commit
@@ -69,4 +70,8 @@ whole10 (whole10.rst)            sign-off     +43.8     0        +7.8      0    
 rel5 (whole10.rst)               release      +43.8     0        +7.8      0         0      19,782    35,578  77935d0
 whole11 (whole10.rst)            sign-off     +43.8     0        +7.8      0         0      19,782    35,578  d83a408
 rel6 (whole10.rst)               release      +43.8     0        +7.8      0         0      19,782    35,578  d83a408
+whole12 its (grades.rst)         sign-off     +43.8     0        +7.8      0         0      19,782    35,578  26505eb
+whole12 its_900 (grades.rst)     sign-off     +245.8    0        +7.8      0         0      19,782    35,578  26505eb
+rel7 (grades.rst)                release      +43.8     0        +7.8      0         0      19,782    35,578  26505eb
+rel8 (grades.rst)                release      +245.8    0        +7.8      0         0      19,782    35,578  26505eb
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

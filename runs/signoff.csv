@@ -14,3 +14,18 @@ its,setup_slack_ns,0.043787
 its,synth_cells,28208
 its,timed_endpoints,30843
 its,wire_length_um,249837
+its_900,bench_hit_latency_cycles,4
+its_900,bench_hit_throughput_pct,100
+its_900,cell_area_um2,5598.84
+its_900,core_area_um2,19782.1
+its_900,die_area_um2,20914.3
+its_900,excepted_endpoints,708
+its_900,exceptions,15
+its_900,hold_slack_ns,0.00778
+its_900,max_delays_ns,11.111
+its_900,period_ns,1.111
+its_900,power_mw,37.185
+its_900,setup_slack_ns,0.245787
+its_900,synth_cells,28208
+its_900,timed_endpoints,30843
+its_900,wire_length_um,249837

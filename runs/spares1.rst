@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 Runs r19 and r20: spare clusters inserted in the layout
-======================================================
+=======================================================
 
 Both runs took the synthesized netlist of release 1.1 through the flow with
 the spare stage of the plan, section 13, between scan stitching and repair.
