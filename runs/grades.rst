@@ -227,7 +227,19 @@ same constraints, and the functional files differ in 35 lines: the clk
 period, the four bounds that follow it and the 30 budgets of the clk
 chains' scan ports.
 
-7 Release 2.0's layout at 900 MHz against release 1.3
+7 Continuous integration
+========================
+
+A run of ``.ci/run`` from a clean clone of commit 4a5cca7 with an empty
+HOME passed in 19 minutes 31 seconds, against 17 minutes 31 seconds at
+release 2.0's commit bd87da4. The 900 MHz checks (``make check-grades``
+with sign-off's lock and design checks of its_900) took 20 seconds in the
+layout half of CI, which runs beside the mutant check. The mutant check
+sets the time: its single-threaded compile of the mutated design took 17.4
+minutes here, against 15.4 minutes at bd87da4, with the same design and bench,
+so the 2 minutes are the spread of that compile on a loaded machine.
+
+8 Release 2.0's layout at 900 MHz against release 1.3
 =====================================================
 
 Release 1.3 (run whole9, configuration its_eco1) is the last layout of the
@@ -266,7 +278,7 @@ section 9). The shift setup rose because every reset and crossing bound is
 now one period of its clock in the mode, where release 1.3 wrote 1.111 ns
 in both modes.
 
-8 What went unchecked
+9 What went unchecked
 =====================
 
 - The bench at 1.111 ns does not reach the walker's stale end at the start

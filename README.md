@@ -30,7 +30,8 @@ signoff SIGNOFF_RECORD=--record` in a clean clone of the release commit
 rebuilds it and signs it off, and then writes the record rather than
 comparing it. A release commit holds the previous release's
 `runs/signoff.csv`, because its records land in a later commit, so a plain
-`make signoff` there compares it with the older record and fails. The
+`make signoff` there compares the figures with the older record, or for
+release 2.1's `its_900` with none, and fails wherever they differ. The
 records commit holds the release's own figures; a plain `make signoff` in
 a clean clone of it compares them. Release 1.3 is a metal-only fix of
 release 1.2, and `make signoff` at its commit rebuilds release 1.2 and then
@@ -201,9 +202,11 @@ differ only in the clk period, the flow through placement with the
 equivalence proof of the placed netlist, sign-off's early checks, the
 floorplan check and the spare check. The bench at the 900 MHz period runs
 in `make signoff`, not in CI. A run of `.ci/run` from a clean clone of
-commit bd87da4 (release 2.0, without the 900 MHz checks) with an empty HOME
-passed in 17 minutes 31 seconds, most of it in sign-off's mutant check,
-which needs 28 GB while it compiles.
+commit 4a5cca7 with an empty HOME passed in 19 minutes 31 seconds (17
+minutes 31 seconds at release 2.0's commit bd87da4). Most of it is
+sign-off's mutant check, whose single-threaded compile of the mutated
+design took 17.4 minutes of it and needs 28 GB; the 900 MHz checks add 20
+seconds beside it.
 
 | Target | What it does | Time on 8 cores |
 |---|---|---|
