@@ -288,5 +288,30 @@ in both modes.
 - The views carry no path exception, so the reset and crossing bounds of
   either grade reach a chip top only through that grade's constraints.
 - A plain ``make signoff`` (without ``--record``) of the release commit
-  would compare its figures with release 2.0's record and has no its_900
-  rows to compare with; the records commit is named in the README.
+  26505eb would compare its figures with release 2.0's record and has no
+  its_900 rows to compare with, so it was not run there; it was run at the
+  records commit 424f345 (section 10).
+
+10 Plain rebuild of the records commit
+======================================
+
+Run whole13 ran a plain ``make signoff`` (without ``--record``) in a clean
+clone of the records commit 424f345, on eight cores. It rebuilt the layout,
+signed it off in both configurations and ran the own checks; the record
+checks compared the figures with the rows that whole12 wrote. It took 106
+minutes, against whole12's 52, on a machine whose build cache was empty.
+
+.. code-block:: text
+
+   signoff 1.6d: its (block, asap7); logs in build/signoff/its
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=45.159 period_ns=0.909 setup_slack_ns=0.043787 hold_slack_ns=0.00778 ...
+   SIGNOFF PASS its: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff 1.6d: its_900 (block, asap7); logs in build/signoff/its_900
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=37.185 period_ns=1.111 setup_slack_ns=0.24579 hold_slack_ns=0.00778 ...
+   SIGNOFF PASS its_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every own check of the run printed RESULT pass (LEF, the four timing views,
+the four constraint files, the comparison of the grades, scan chains and
+spares), and make ended with status 0.

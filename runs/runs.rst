@@ -75,4 +75,5 @@ whole12 its_900 (grades.rst)     sign-off     +245.8    0        +7.8      0    
 rel7 (grades.rst)                release      +43.8     0        +7.8      0         0      19,782    35,578  26505eb
 rel8 (grades.rst)                release      +245.8    0        +7.8      0         0      19,782    35,578  26505eb
 ci4a5 (grades.rst)               CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     4a5cca7
+whole13 (grades.rst)             sign-off     +43.8     0        +7.8      0         0      19,782    35,578  424f345
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

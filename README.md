@@ -48,9 +48,13 @@ the fix.
 
 The release runs used `--record`, and their release bars compared each
 record with the figures that the run had just written, which the records
-commit holds. A plain `make signoff` was not run at any records commit. The lock is checked in the working checkout of main
-(`signoff lock`: LOCK PASS); it is not applicable in `make signoff`'s
-clone. Commits before 26505eb lack `signoff/its_900.limits.toml`, so
+commit holds. A plain `make signoff` (without `--record`) in a clean
+clone of release 2.1's records commit 424f345 gave SIGNOFF PASS in both
+configurations, 28 checks each with the record check 17 of 17, and every
+own check passed (run whole13, 106 minutes; `runs/grades.rst`, section 10).
+It was not run at the records commits of releases 1.0 to 2.0. The lock is
+checked in the working checkout of main (`signoff lock`: LOCK PASS); it is
+not applicable in `make signoff`'s clone. Commits before 26505eb lack `signoff/its_900.limits.toml`, so
 `signoff lock` fails in a checkout of them.
 
 ## Targets and results
