@@ -43,7 +43,10 @@ sim_fault = if $(call sim_check,$(1),$(2),$(3),$(4)); then \
         echo "$(1): the run ended without the check's result"; exit 1; \
     fi
 
-.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault scan-shift-routed
+.PHONY: reset-x reset-x-routed reset-x-fault scan-shift scan-shift-fault scan-shift-routed
+
+# Runs on a layout's own netlists carry the outline's name.
+SIM_LAYOUT = $(if $(filter-out its,$(LAYOUT)),_$(LAYOUT))
 
 # ---- four-state reset simulation ---------------------------------------------
 RESET_X_TB         := tests/reset_x/its_reset_x_tb.sv
@@ -56,6 +59,10 @@ reset-x: synth $(SIM_CELLS)
 	$(call sim_check,reset_x_rtl,its_reset_x_tb,RESET X,$(SIM_RTL) $(wildcard models/*.sv) $(RESET_X_TB)) || status=1; \
 	$(call sim_check,reset_x_synth,its_reset_x_tb,RESET X,-nospecify $(SYNTH_NETLIST) $(SIM_CELLS) $(SIM_MACROS) $(RESET_X_TB)) || status=1; \
 	exit $$status
+
+# The routed netlist of an outline, once its chains and trees are in.
+reset-x-routed: final $(SIM_CELLS)
+	@$(call sim_check,reset_x_routed$(SIM_LAYOUT),its_reset_x_tb,RESET X,-nospecify $(FINAL_NETLIST) $(SIM_CELLS) $(SIM_MACROS) $(RESET_X_TB))
 
 reset-x-fault:
 	mkdir -p $(dir $(RESET_X_FAULT_COPY))
@@ -72,10 +79,10 @@ SCAN_CHAINS     ?= $(PNR_DIR)/reports/scan_chains.txt
 SCAN_FAULT_COPY := $(SIM_DIR)/fault/its_scan.v
 
 scan-shift: place $(SIM_CELLS)
-	@$(call sim_check,scan_shift,its_scan_tb,SCAN SHIFT,-nospecify $(SCAN_NETLIST) $(SIM_CELLS) $(SIM_MACROS) $(SCAN_TB) +chains=$(SCAN_CHAINS))
+	@$(call sim_check,scan_shift$(SIM_LAYOUT),its_scan_tb,SCAN SHIFT,-nospecify $(SCAN_NETLIST) $(SIM_CELLS) $(SIM_MACROS) $(SCAN_TB) +chains=$(SCAN_CHAINS))
 
 scan-shift-routed: final $(SIM_CELLS)
-	@$(call sim_check,scan_shift_routed,its_scan_tb,SCAN SHIFT,-nospecify $(FINAL_NETLIST) $(SIM_CELLS) $(SIM_MACROS) $(SCAN_TB) +chains=$(SCAN_CHAINS))
+	@$(call sim_check,scan_shift_routed$(SIM_LAYOUT),its_scan_tb,SCAN SHIFT,-nospecify $(FINAL_NETLIST) $(SIM_CELLS) $(SIM_MACROS) $(SCAN_TB) +chains=$(SCAN_CHAINS))
 
 scan-shift-fault: place $(SIM_CELLS)
 	mkdir -p $(dir $(SCAN_FAULT_COPY))
