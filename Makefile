@@ -41,7 +41,12 @@ signoff-function:
 own-mutants-parallel:
 	$(MAKE) -j3 own-mutants
 
-ci-function: signoff-function
+# Each half reports its own time, since they run side by side.
+timed = start=$$(date +%s); status=0; $(1) || status=1; \
+        echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+ci-function:
+	@$(call timed,$(MAKE) signoff-function,ci-function)
 
 # ---- the 900 MHz grade -----------------------------------------------------------
 # Its lock and design description; the bench at its period runs in make
@@ -66,9 +71,23 @@ check-grades:
 	done
 	$(SIGNOFF) run signoff/its_900.toml --only lock,design --out $(SIGNOFF_OUT)/design_900
 
+# ---- the tall outline ----------------------------------------------------------
+# Its lock and design description, and its floorplan and pins with the
+# floorplan check and sign-off's early checks. Its placement and proof run
+# in make signoff.
+.PHONY: ci-tall
+ci-tall:
+	$(SIGNOFF) run signoff/its_tall.toml --only lock,design --out $(SIGNOFF_OUT)/design_tall
+	$(MAKE) -j1 LAYOUT=its_tall check-floorplan-early early-floorplan
+
 ci-layout:
+	@$(call timed,$(MAKE) ci-layout-steps,ci-layout)
+
+.PHONY: ci-layout-steps
+ci-layout-steps:
 	$(MAKE) own-mutants-parallel
-	$(MAKE) -j1 check-grades place equivalence check-floorplan check-spares early
+	$(MAKE) -j1 kit-check-fault check-grades place equivalence check-floorplan check-spares early
+	$(MAKE) ci-tall
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout

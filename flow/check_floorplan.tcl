@@ -48,13 +48,15 @@ foreach {name box} [list DIE $die CORE $core] {
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - [setting CORE_ASPECT]) > 0.001} {
-    flow_miss [format "outline %.4f:1, set to %s:1 with long edges south and north" $aspect [setting CORE_ASPECT]]
+    flow_miss [format "outline %.4f:1 (width to height), set to %s:1" $aspect [setting CORE_ASPECT]]
 }
 
 # ---- macros, pins and chains -------------------------------------------------
 check_macros [setting MACRO_KEEP_OUT]
 check_pins [setting PIN_ORDER]
-check_chains [setting SCAN_CHAINS_CLK] [setting SCAN_CHAINS_PCLK]
+if {[setting CHECK_SCAN]} {
+    check_chains [setting SCAN_CHAINS_CLK] [setting SCAN_CHAINS_PCLK]
+}
 
 # ---- layers ------------------------------------------------------------------
 # Signals and clocks route on M1 to M7 by the settings, signal pins lie on

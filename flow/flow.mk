@@ -8,7 +8,11 @@ TRACKER_ENTRIES ?= 96
 DESIGN_JSON     ?= design.json
 RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-ITS_BUILD ?= $(BUILD)/its
+# Each outline builds in a folder of its own, and its hand-off files carry
+# its name. The cell in them is the design's.
+LAYOUT    ?= its
+ITS_BUILD ?= $(BUILD)/$(LAYOUT)
+VIEW_NAME := $(LAYOUT)
 FLOW_DIR  := flow
 CONSTRAINTS_DIR := constraints
 
@@ -34,6 +38,33 @@ SLOW_LIBS  := $(call corner_libs,SS)
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS
 
+# The kit comes from the flow scripts' installation named by FLOW_HOME. Make
+# reads an empty kit path without complaint, so the first step of every run
+# stops here with the reason. kit-check-fault must see it refuse an unset
+# FLOW_HOME and one that holds no ASAP7 kit.
+KIT_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS)
+
+.PHONY: kit-check kit-check-fault
+kit-check:
+	@test -n "$(FLOW_HOME)" || { echo "kit-check: FLOW_HOME is not set; it must name the flow scripts' folder that holds platforms/asap7"; exit 1; }
+	@test -d "$(PLATFORM_DIR)" || { echo "kit-check: FLOW_HOME=$(FLOW_HOME) holds no ASAP7 kit ($(PLATFORM_DIR) is missing)"; exit 1; }
+	@for file in $(KIT_FILES); do test -f $$file || { echo "kit-check: the ASAP7 kit lacks $$file"; exit 1; }; done
+	@test $(words $(SLOW_LIBS)) -eq 10 || { echo "kit-check: $(words $(SLOW_LIBS)) of the 10 slow cell libraries found under $(LIB_DIR)"; exit 1; }
+	@echo "kit-check: ASAP7 kit in $(PLATFORM_DIR)"
+
+kit-check-fault:
+	@mkdir -p $(BUILD)
+	@for home in unset /tmp; do \
+	    if [ $$home = unset ]; then \
+	        env -u FLOW_HOME -u PLATFORM_DIR $(MAKE) -s --no-print-directory kit-check > $(BUILD)/kit_check.log 2>&1; \
+	    else \
+	        env -u PLATFORM_DIR FLOW_HOME=$$home $(MAKE) -s --no-print-directory kit-check > $(BUILD)/kit_check.log 2>&1; \
+	    fi && { echo "kit-check passed FLOW_HOME $$home"; exit 1; }; \
+	    grep '^kit-check:' $(BUILD)/kit_check.log; echo "kit-check refused FLOW_HOME $$home, as it must"; \
+	done
+
+tools-check: kit-check
+
 # ---- timing view of the flow ---------------------------------------------------
 # The layout steps time the functional mode at the slow corner, as sign-off
 # names it.
@@ -49,82 +80,23 @@ export SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE FUNC_SDC SIGNOFF_SDC_DIR
 # ---- synthesis -----------------------------------------------------------------
 # Stock bars of the kit's small cells, and the flip-flop without a scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SYNTH_DIR      := $(ITS_BUILD)/synth
+# Every outline lays out the netlist of the main one, which only the main
+# layout's build writes.
+SYNTH_DIR      := $(if $(filter its,$(LAYOUT)),$(ITS_BUILD),$(BUILD)/its)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/its.v
 
 export SYNTH_EFFORT SYNTH_THREADS SYNTH_DONT_USE
 export SYNTH_LIBS     = $(SLOW_LIBS)
 export SYNTH_LEFS     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-export SYNTH_SDC      = $(FUNC_SDC)
+export SYNTH_SDC     := $(FUNC_SDC)
 export SYNTH_STAGES   = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS  = $(SYNTH_DIR)/reports
 export SYNTH_NETLIST
 export RTL_FILES
 
-# ---- floorplan -------------------------------------------------------------------
-export CORE_UTILIZATION := 53
-export CORE_ASPECT      := 1.5
-export CORE_MARGIN      := 2.16
-# Outline of the 900 MHz grade (release 1.3), which the chip's slot keeps.
-export DIE_WIDTH        := 177.12
-export DIE_HEIGHT       := 118.08
-export CORE_WIDTH       := 172.8
-export CORE_HEIGHT      := 114.48
-export MACRO_KEEP_OUT   := 14
-export MACRO_HALO_X     := 0.108
-export MACRO_HALO_Y     := 0.54
-export REPLAY_OFFSET    := 20
-export PIN_ORDER        := $(FLOW_DIR)/its.pins
-export PIN_MACRO_MARGIN := 2
-export PIN_CENTRE_GAP   := 2
-
-# ---- taps and power grid -------------------------------------------------------
-export TAP_CELL     := TAPCELL_ASAP7_75t_L
-export TAP_DISTANCE := 25
-export PDN_M5_PITCH     := 5.4
-export PDN_M6_PITCH     := 5.4
-export PDN_TOP_PITCH    := 10.8
-export PDN_MACRO_PITCH  := 2.7
-export PDN_REPLAY_PITCH := 1.35
-PDN_SETTINGS := PDN_M5_PITCH PDN_M6_PITCH PDN_TOP_PITCH PDN_MACRO_PITCH PDN_REPLAY_PITCH MACRO_HALO_X MACRO_HALO_Y
-
-# ---- scan ----------------------------------------------------------------------
-export SCAN_CHAINS_CLK  := 15
-export SCAN_CHAINS_PCLK := 1
-
-# ---- spare cells ----------------------------------------------------------------
-# Mix, lattice and bounds are derived in the plan, section 13.
-export SPARE_PITCH           := 20
-export SPARE_DENSE_UNITS     := u_cmd_exec u_table_walk u_tracker u_regs
-export SPARE_DENSE_REGISTERS := 0
-export SPARE_FLAVOUR         := _ASAP7_75t_SL
-export SPARE_MIX             := INVx1 2 BUFx2 1 NAND2x1 3 NOR2x1 4 AO21x1 1 OA21x2 1 XOR2x2 5 SDFHx1 1
-export SPARE_TIE             := TIELOx1
-export SPARE_MACRO_CLEARANCE := 2
-export SPARE_EDGE            := 4
-export SPARE_TRUNK_WIDTH     := 10
-export SPARE_TRUNK_LENGTH    := 40
-export SPARE_CLUSTER_WIDTH   := 3.0
-export SPARE_CLUSTER_HEIGHT  := 0.81
-export SPARE_BOUND           := 42
-export SPARE_CHANNEL_BOUND   := 43
-# Cells of the largest fix and of two different fixes of plan section 13.1,
-# the compare's result registered.
-export SPARE_ONE_FIX         := INVx1 3 BUFx2 1 NAND2x1 6 NOR2x1 13 AO21x1 3 OA21x2 2 XOR2x2 20 SDFHx1 1
-export SPARE_TWO_FIXES       := INVx1 5 BUFx2 2 NAND2x1 9 NOR2x1 15 AO21x1 4 OA21x2 3 XOR2x2 20 SDFHx1 2
-SPARE_SETTINGS := SPARE_PITCH SPARE_DENSE_UNITS SPARE_DENSE_REGISTERS SPARE_FLAVOUR SPARE_MIX SPARE_TIE \
-                  SPARE_MACRO_CLEARANCE SPARE_EDGE SPARE_TRUNK_WIDTH SPARE_TRUNK_LENGTH SPARE_CLUSTER_WIDTH \
-                  SPARE_CLUSTER_HEIGHT
-
-# ---- placement -----------------------------------------------------------------
-# The placer's own repair passes are trials only; the repair stage buffers
-# what the placed wires need.
-export PLACE_DENSITY     := 0.62
-export PLACE_KEEP_REPAIR := 0
-export SIGNAL_LAYERS     := M2-M7
-export CLOCK_LAYERS      := M4-M7
-export PNR_DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-export SETUP_MARGIN      := 150
+# ---- layout ------------------------------------------------------------------
+# Each outline has a settings file of its own, by stage of the flow.
+include $(FLOW_DIR)/$(LAYOUT).mk
 
 # ---- stages --------------------------------------------------------------------
 PNR_DIR   := $(ITS_BUILD)/pnr
@@ -142,15 +114,17 @@ COMMON_TCL := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/pin_orde
 KIT_SETTINGS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS TOP PNR_DONT_USE \
                 SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE FUNC_SDC
 
+stage_script = $(or $(STAGE_SCRIPT_$(1)),$(FLOW_DIR)/$(1).tcl)
+
 define stage_rule
 $(PNR_DIR)/$(1).sum: $(2) FORCE | $(PNR_DIR)
-	@{ sha256sum $(FLOW_DIR)/$(1).tcl $(COMMON_TCL) $(2) $(SDC_FILES) $(3); \
+	@{ sha256sum $(call stage_script,$(1)) $(COMMON_TCL) $(2) $(SDC_FILES) $(3); \
 	   echo '$(foreach name,$(KIT_SETTINGS) $(4),$(name)=$($(name)))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call stage_db,$(1)): $(PNR_DIR)/$(1).sum
 	@start=$$$$(date +%s); \
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $(PNR_CMD) -log $(PNR_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl && \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $(PNR_CMD) -log $(PNR_DIR)/$(1).log $(call stage_script,$(1)) && \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/reports/$(1).time
 endef
 
@@ -161,6 +135,8 @@ FORCE:
 
 $(SYNTH_DIR) $(PNR_DIR) $(PLACE_DIR):
 	mkdir -p $@ $@/reports
+
+ifeq ($(LAYOUT),its)
 
 SYNTH_SETTINGS := TOP TRACKER_ENTRIES RTL_FILES SYNTH_EFFORT SYNTH_DONT_USE SYNTH_LIBS \
                   MACRO_LIBS SYNTH_LEFS SYNTH_SDC SIGNOFF_ROLE
@@ -177,6 +153,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 
 synth: $(SYNTH_NETLIST)
 
+else
+
+$(SYNTH_NETLIST): FORCE
+	$(MAKE) LAYOUT=its synth
+
+synth: $(SYNTH_NETLIST)
+
+endif
+
 # ---- cells by unit -------------------------------------------------------------
 # The size plan counts each unit's cells in a run that keeps the unit borders.
 UNIT_SIZES := $(SYNTH_DIR)/reports/unit_cells.txt
@@ -186,7 +171,7 @@ unit-sizes: $(SYNTH_DIR)/synth.sum
 	UNIT_SIZES_REPORT=$(UNIT_SIZES) $(UNIT_SIZES_CMD) 2> $(SYNTH_DIR)/unit_sizes.log
 	python3 $(FLOW_DIR)/unit_sizes.py $(UNIT_SIZES)
 
-$(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT CORE_WIDTH CORE_HEIGHT MACRO_KEEP_OUT MACRO_HALO_X MACRO_HALO_Y REPLAY_OFFSET))
+$(eval $(call stage_rule,floorplan,$(SYNTH_NETLIST),,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT CORE_WIDTH CORE_HEIGHT MACRO_KEEP_OUT MACRO_HALO_X MACRO_HALO_Y REPLAY_OFFSET $(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_rule,pins,$(call stage_db,floorplan),$(PIN_ORDER),PIN_ORDER PIN_MACRO_MARGIN PIN_CENTRE_GAP))
 $(eval $(call stage_rule,taps,$(call stage_db,pins),,TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y))
 $(eval $(call stage_rule,pdn,$(call stage_db,taps),,$(PDN_SETTINGS)))
@@ -207,36 +192,61 @@ equivalence: $(call stage_db,repair)
 	$(EQ_CMD) $(PLACE_DIR)/its.v $(EQ_DIR)
 
 # ---- floorplan and scan targets on the placed design ----------------------------
-# The check runs on the placed design, then on a copy whose collection table
-# is turned R180 and on one whose die is taller than the fixed outline, both
-# of which it must refuse.
+# The check runs on the placed design, then on bad inputs that it must
+# refuse: a copy whose collection table is turned R180, and for the main
+# outline a copy whose die is taller than the fixed outline, for the tall
+# outline the main outline's placed design.
 CHECK_FIGURES := $(PNR_DIR)/reports/floorplan.txt
+CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SCAN=$(2) CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
+                  $(PNR_CMD) $(FLOW_DIR)/check_floorplan.tcl
+MAIN_PLACED_DEF := $(BUILD)/its/place/its.def
 
-check-floorplan: $(call stage_db,repair)
-	CHECK_DEF=$(PLACE_DIR)/its.def CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
-	    $(PNR_CMD) $(FLOW_DIR)/check_floorplan.tcl
-	sed '/u_coll_table.u_mem /s/ N ;/ S ;/' $(PLACE_DIR)/its.def > $(PLACE_DIR)/its_turned.def
-	@if CHECK_DEF=$(PLACE_DIR)/its_turned.def CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
-	    $(PNR_CMD) $(FLOW_DIR)/check_floorplan.tcl > $(PNR_DIR)/check_turned.log 2>&1; then \
-	    echo "check_floorplan passed a turned macro"; exit 1; \
+# $(1) bad design, $(2) whether it has chains, $(3) log name, $(4) what it is
+define floorplan_refused
+	@if $(call CHECK_FLOORPLAN,$(1),$(2)) > $(PNR_DIR)/$(3).log 2>&1; then \
+	    echo "check_floorplan passed $(4)"; exit 1; \
 	else \
-	    grep MISS $(PNR_DIR)/check_turned.log; echo "check_floorplan refused the turned macro, as it must"; \
+	    grep MISS $(PNR_DIR)/$(3).log | head -5; echo "check_floorplan refused $(4), as it must"; \
 	fi
+endef
+
+ifneq ($(LAYOUT),its)
+$(MAIN_PLACED_DEF): FORCE
+	$(MAKE) LAYOUT=its place
+endif
+
+check-floorplan: $(call stage_db,repair) $(if $(filter-out its,$(LAYOUT)),$(MAIN_PLACED_DEF))
+	$(call CHECK_FLOORPLAN,$(PLACE_DIR)/its.def,1)
+	sed '/u_coll_table.u_mem /s/ N ;/ S ;/' $(PLACE_DIR)/its.def > $(PLACE_DIR)/its_turned.def
+	$(call floorplan_refused,$(PLACE_DIR)/its_turned.def,1,check_turned,the turned macro)
+ifeq ($(LAYOUT),its)
 	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 119592 ) ;/' $(PLACE_DIR)/its.def > $(PLACE_DIR)/its_taller.def
 	! cmp -s $(PLACE_DIR)/its.def $(PLACE_DIR)/its_taller.def
-	@if CHECK_DEF=$(PLACE_DIR)/its_taller.def CHECK_FLOORPLAN_FIGURES=$(CHECK_FIGURES) \
-	    $(PNR_CMD) $(FLOW_DIR)/check_floorplan.tcl > $(PNR_DIR)/check_taller.log 2>&1; then \
-	    echo "check_floorplan passed a die taller than the fixed outline"; exit 1; \
-	else \
-	    grep MISS $(PNR_DIR)/check_taller.log; echo "check_floorplan refused a die taller than the fixed outline, as it must"; \
-	fi
+	$(call floorplan_refused,$(PLACE_DIR)/its_taller.def,1,check_taller,a die taller than the fixed outline)
+else
+	$(call floorplan_refused,$(MAIN_PLACED_DEF),1,check_main,the main outline's placed design)
+endif
+
+# The outline, macros, pins and grid are checked once more at the floorplan,
+# before the chains exist, for continuous integration.
+FLOORPLAN_DEF := $(ITS_BUILD)/floorplan/its.def
+
+$(FLOORPLAN_DEF): $(call stage_db,pdn) $(FLOW_DIR)/write_def.tcl
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< STAGE_DEF=$@ $(PNR_CMD) $(FLOW_DIR)/write_def.tcl
+
+.PHONY: check-floorplan-early
+check-floorplan-early: $(FLOORPLAN_DEF) $(if $(filter-out its,$(LAYOUT)),$(MAIN_PLACED_DEF))
+	$(call CHECK_FLOORPLAN,$(FLOORPLAN_DEF),0)
+ifneq ($(LAYOUT),its)
+	$(call floorplan_refused,$(MAIN_PLACED_DEF),0,check_main_early,the main outline's placed design)
+endif
 
 # ---- spare clusters ------------------------------------------------------------------
 # The check runs on the placed design, then on two copies that it must
 # refuse: one with a spare's output joined to a functional net, and one
 # with a whole cluster removed. On the routed design the spare flip-flops
 # must be held as well.
-export SPARE_CLUSTER_SPREAD := 6
 SPARE_DIR := $(PNR_DIR)/spares
 CHECK_SPARES = SPARE_FLOPS_HELD=$(2) CHECK_DB=$(1) SPARE_REPORT=$(3) $(PNR_CMD) $(FLOW_DIR)/check_spares.tcl
 
@@ -262,8 +272,16 @@ check-spares-routed: $(call stage_db,final)
 	$(call spare_check,$(call stage_db,final),1,routed)
 
 # ---- sign-off's early checks on the placed design ---------------------------------
+SIGNOFF_CONFIG := signoff/$(LAYOUT).toml
+
 early: $(call stage_db,repair)
-	signoff run signoff/its.toml --early $(PLACE_DIR)/its.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/its.def --out $(BUILD)/signoff/early_$(LAYOUT)
+
+# The same on the floorplan, for an outline that continuous integration does
+# not place.
+.PHONY: early-floorplan
+early-floorplan: $(FLOORPLAN_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOORPLAN_DEF) --out $(BUILD)/signoff/early_floorplan_$(LAYOUT)
 
 # ---- picture of the placed design -----------------------------------------------
 PICTURE_FILE ?= doc/figures/its_placed.png
@@ -271,6 +289,17 @@ PICTURE_FILE ?= doc/figures/its_placed.png
 picture: $(call stage_db,repair)
 	mkdir -p $(dir $(PICTURE_FILE))
 	PICTURE_DEF=$(PLACE_DIR)/its.def PICTURE_FILE=$(PICTURE_FILE) $(PICTURE_CMD) $(FLOW_DIR)/picture.tcl
+
+# ---- picture of the registers by unit --------------------------------------------
+# Only the registers keep their unit in their names after synthesis.
+UNITS_PICTURE ?= doc/figures/$(VIEW_NAME)_units.png
+UNIT_BOXES    := $(PNR_DIR)/reports/unit_boxes.txt
+
+.PHONY: picture-units
+picture-units: $(call stage_db,repair)
+	mkdir -p $(dir $(UNITS_PICTURE)) $(dir $(UNIT_BOXES))
+	PICTURE_DEF=$(PLACE_DIR)/its.def UNIT_BOXES=$(UNIT_BOXES) $(PICTURE_CMD) $(FLOW_DIR)/unit_boxes.tcl
+	python3 $(FLOW_DIR)/picture_units.py $(UNIT_BOXES) $(UNITS_PICTURE)
 
 # ---- a script in the flow's settings, on a saved stage -------------------------
 # make pnr-script SCRIPT=file.tcl STAGE=global_place
@@ -290,14 +319,6 @@ LATE_TCL  := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/clock_t
 export FAST_LIBS
 
 # ---- clock tree ----------------------------------------------------------------
-# Margins by stage are derived in the plan, section 7.4, and the earlier
-# clock of the two write-heavy macros in section 7.3.
-export CLOCK_TRUNK_LAYERS  := M5-M7
-export CTS_MAX_SKEW        := 60
-export CTS_SETUP_MARGIN    := 150
-export CTS_HOLD_MARGIN     := 8
-export MACRO_EARLY_CLOCK   := u_cmd_buf.u_mem u_replay_buf.u_mem
-export MACRO_CLOCK_ADVANCE := 30
 
 $(eval $(call stage_rule,cts,$(call stage_db,repair),$(LATE_TCL) $(FLOW_DIR)/scan_order.tcl $(NET_LAYERS_HOOK),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CTS_MAX_SKEW CTS_SETUP_MARGIN CTS_HOLD_MARGIN MACRO_EARLY_CLOCK MACRO_CLOCK_ADVANCE SCAN_CHAINS_CLK SCAN_CHAINS_PCLK))
 
@@ -305,9 +326,6 @@ $(eval $(call stage_rule,cts,$(call stage_db,repair),$(LATE_TCL) $(FLOW_DIR)/sca
 cts: $(call stage_db,cts)
 
 # ---- global route --------------------------------------------------------------
-export ROUTE_ADJUSTMENT   := 0.25
-export ROUTE_SETUP_MARGIN := 150
-export ROUTE_HOLD_MARGIN  := 5
 
 $(eval $(call stage_rule,grt,$(call stage_db,cts),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN))
 
@@ -323,8 +341,6 @@ $(eval $(call stage_rule,route,$(call stage_db,grt),$(LATE_TCL),FAST_LIBS SIGNAL
 route: $(call stage_db,route)
 
 # ---- ECO on the routed design ----------------------------------------------------
-export ECO_SETUP_MARGIN := 5
-export ECO_HOLD_MARGIN  := 2
 
 $(eval $(call stage_rule,eco,$(call stage_db,route),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS ROUTE_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 
@@ -371,25 +387,22 @@ gds: $(FINAL_GDS)
 HANDOFF_DIR    := $(ITS_BUILD)/handoff
 VIEW_SDC_DIR   := $(ITS_BUILD)/view_constraints
 VIEW_SDC       := $(VIEW_SDC_DIR)/func.sdc
-TRUNK_REPORT   := $(HANDOFF_DIR)/$(TOP)_clock_trunk.txt
+TRUNK_REPORT   := $(HANDOFF_DIR)/$(VIEW_NAME)_clock_trunk.txt
 
-export HANDOFF_DIR
+export HANDOFF_DIR VIEW_NAME
 
 $(HANDOFF_DIR):
 	mkdir -p $@
 
 # ---- speed grades ------------------------------------------------------------------
-# One layout ships in two grades. It is built with the constraints of the
-# 1.1 GHz grade; each grade has its own mode files, sign-off configuration
-# and hand-off constraints. The timing views of the 900 MHz grade are
-# written beside the shipped ones and compared with them.
-GRADES          := 1100 900
-BUILT_GRADE     := 1100
 GRADE_VIEW_DIR  := $(ITS_BUILD)/views_900
 
-grade_suffix = $(if $(filter-out $(BUILT_GRADE),$(1)),_$(1))
+SECOND_GRADES   := $(filter-out $(BUILT_GRADE),$(GRADES))
+
+# The mode files of the 1.1 GHz grade have no suffix.
+grade_suffix = $(if $(filter-out 1100,$(1)),_$(1))
 grade_sdc    = $(VIEW_SDC_DIR)/$(2)$(call grade_suffix,$(1)).sdc
-grade_limits = signoff/its$(call grade_suffix,$(1)).limits.toml
+grade_limits = $(or $(LIMITS_FILE),signoff/its$(call grade_suffix,$(1)).limits.toml)
 
 # ---- constraints of the views ------------------------------------------------------
 # A copy of the constraints of both modes and grades without the driving
@@ -415,7 +428,7 @@ view_name = $(if $(filter-out func,$(1)),$(1)_)$(2)
 
 # corner, libraries, role, mode, grade, folder, abstract
 define view_rule
-$(6)/$(TOP)_$(call view_name,$(4),$(1)).lib: $(VIEW_FILES) $(if $(filter shift,$(4)),$(6)/$(TOP)_$(1).spef)
+$(6)/$(VIEW_NAME)_$(call view_name,$(4),$(1)).lib: $(VIEW_FILES) $(if $(filter shift,$(4)),$(6)/$(VIEW_NAME)_$(1).spef)
 	mkdir -p $(6)
 	VIEW_DB=$(call stage_db,final) VIEW_LIBS="$(2)" VIEW_ROLE=$(3) VIEW_CORNER=$(1) VIEW_MODE=$(4) \
 	    VIEW_GRADE=$(5) VIEW_DIR=$(6) VIEW_ABSTRACT=$(7) \
@@ -423,55 +436,59 @@ $(6)/$(TOP)_$(call view_name,$(4),$(1)).lib: $(VIEW_FILES) $(if $(filter shift,$
 	    $(PNR_CMD) -log $(PNR_DIR)/views_$(5)_$(call view_name,$(4),$(1)).log $(FLOW_DIR)/views.tcl
 endef
 
-$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func,1100,$(HANDOFF_DIR),1))
-$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func,1100,$(HANDOFF_DIR),0))
-$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,1100,$(HANDOFF_DIR),0))
-$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,1100,$(HANDOFF_DIR),0))
-$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func,900,$(GRADE_VIEW_DIR),0))
-$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func,900,$(GRADE_VIEW_DIR),0))
-$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,900,$(GRADE_VIEW_DIR),0))
-$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,900,$(GRADE_VIEW_DIR),0))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func,$(BUILT_GRADE),$(HANDOFF_DIR),1))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func,$(BUILT_GRADE),$(HANDOFF_DIR),0))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,$(BUILT_GRADE),$(HANDOFF_DIR),0))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,$(BUILT_GRADE),$(HANDOFF_DIR),0))
+ifneq ($(SECOND_GRADES),)
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,func,$(SECOND_GRADES),$(GRADE_VIEW_DIR),0))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,func,$(SECOND_GRADES),$(GRADE_VIEW_DIR),0))
+$(eval $(call view_rule,SS,$(SLOW_LIBS),slow,shift,$(SECOND_GRADES),$(GRADE_VIEW_DIR),0))
+$(eval $(call view_rule,FF,$(FAST_LIBS),fast,shift,$(SECOND_GRADES),$(GRADE_VIEW_DIR),0))
+endif
 
 define spef_rule
-$(1)/$(TOP)_$(2).spef: $(1)/$(TOP)_$(2).lib
+$(1)/$(VIEW_NAME)_$(2).spef: $(1)/$(VIEW_NAME)_$(2).lib
 	@test -f $$@
 endef
-$(foreach folder,$(HANDOFF_DIR) $(GRADE_VIEW_DIR),$(foreach corner,SS FF,$(eval $(call spef_rule,$(folder),$(corner)))))
+$(foreach folder,$(HANDOFF_DIR) $(if $(SECOND_GRADES),$(GRADE_VIEW_DIR)),$(foreach corner,SS FF,$(eval $(call spef_rule,$(folder),$(corner)))))
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_SS.lib
+$(HANDOFF_DIR)/$(VIEW_NAME).lef: $(HANDOFF_DIR)/$(VIEW_NAME)_SS.lib
 	@test -f $@
 
-GRADE_VIEWS := $(addprefix $(GRADE_VIEW_DIR)/$(TOP)_,SS.lib FF.lib shift_SS.lib shift_FF.lib SS.spef FF.spef)
+GRADE_VIEWS := $(addprefix $(GRADE_VIEW_DIR)/$(VIEW_NAME)_,SS.lib FF.lib shift_SS.lib shift_FF.lib SS.spef FF.spef)
 
 # ---- constraints that stand alone --------------------------------------------------
 # The project's constraints source a file of the sign-off installation, which
 # the chip team does not have. A written SDC that sources any file or names
 # /opt/ is refused, and the slow view is removed so that the session runs
 # again.
-grade_sdcs = $(HANDOFF_DIR)/$(TOP)_func_$(1).sdc $(HANDOFF_DIR)/$(TOP)_shift_$(1).sdc
+grade_sdcs = $(HANDOFF_DIR)/$(VIEW_NAME)_func_$(1).sdc $(HANDOFF_DIR)/$(VIEW_NAME)_shift_$(1).sdc
 HANDOFF_SDCS := $(foreach grade,$(GRADES),$(call grade_sdcs,$(grade)))
 
 sdc_alone = ! grep -HnE '(^|[;{[])[[:space:]]*source[[:space:]]|/opt/' $(1)
 
-$(call grade_sdcs,1100): $(HANDOFF_DIR)/$(TOP)_SS.lib
+$(call grade_sdcs,$(BUILT_GRADE)): $(HANDOFF_DIR)/$(VIEW_NAME)_SS.lib
 	@test -f $@
 	@$(call sdc_alone,$@) || { echo "MISS: $@ does not stand alone"; rm -f $<; exit 1; }
 
-$(call grade_sdcs,900): $(GRADE_VIEW_DIR)/$(TOP)_SS.lib
+ifneq ($(SECOND_GRADES),)
+$(call grade_sdcs,$(SECOND_GRADES)): $(GRADE_VIEW_DIR)/$(VIEW_NAME)_SS.lib
 	@test -f $@
 	@$(call sdc_alone,$@) || { echo "MISS: $@ does not stand alone"; rm -f $<; exit 1; }
+endif
 
 # ---- copies ------------------------------------------------------------------------
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS) | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(VIEW_NAME).gds: $(FINAL_GDS) | $(HANDOFF_DIR)
 	cp $< $@
-$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST) | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(VIEW_NAME).v: $(FINAL_NETLIST) | $(HANDOFF_DIR)
 	cp $< $@
-$(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER) | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(VIEW_NAME).pins: $(PIN_ORDER) | $(HANDOFF_DIR)
 	cp $< $@
 
 # ---- scan chains -------------------------------------------------------------------
 # Traced in the routed database, flip-flop by flip-flop in shift order.
-SCAN_VIEW := $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+SCAN_VIEW := $(HANDOFF_DIR)/$(VIEW_NAME)_scan_chains.txt
 
 $(SCAN_VIEW): $(call stage_db,final) $(FLOW_DIR)/scan_view.tcl $(COMMON_TCL) | $(HANDOFF_DIR)
 	STAGE_INPUT=$(call stage_db,final) SCAN_VIEW=$@ \
@@ -479,19 +496,22 @@ $(SCAN_VIEW): $(call stage_db,final) $(FLOW_DIR)/scan_view.tcl $(COMMON_TCL) | $
 
 # ---- spare cells --------------------------------------------------------------------
 # Every spare with its cell, location, orientation and cluster.
-SPARE_VIEW := $(HANDOFF_DIR)/$(TOP)_spares.txt
+SPARE_VIEW := $(HANDOFF_DIR)/$(VIEW_NAME)_spares.txt
 
 $(SPARE_VIEW): $(call stage_db,final) $(FLOW_DIR)/spare_view.tcl $(COMMON_TCL) | $(HANDOFF_DIR)
 	STAGE_INPUT=$(call stage_db,final) SPARE_VIEW=$@ \
 	    $(PNR_CMD) -log $(PNR_DIR)/spare_view.log $(FLOW_DIR)/spare_view.tcl
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib .v _SS.spef \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(VIEW_NAME),.gds .lef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib .v _SS.spef \
                    _FF.spef .pins _clock_trunk.txt) \
                  $(HANDOFF_SDCS) $(SCAN_VIEW) $(SPARE_VIEW)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+ifeq ($(LAYOUT)$(ITS_BUILD),its$(BUILD)/its)
+	$(MAKE) LAYOUT=its_tall handoff
+endif
 
 # ============================================================================
 # Read-back of the hand-off views
@@ -527,10 +547,10 @@ $(READ_BACK_DIR):
 	mkdir -p $@
 
 # ---- abstract ---------------------------------------------------------------------------
-READ_BACK_LEF_CMD = STAGE_INPUT=$(call stage_db,final) READ_BACK_PINS=$(HANDOFF_DIR)/$(TOP).pins \
+READ_BACK_LEF_CMD = STAGE_INPUT=$(call stage_db,final) READ_BACK_PINS=$(HANDOFF_DIR)/$(VIEW_NAME).pins \
                     $(PNR_CMD) $(FLOW_DIR)/read_back_lef.tcl
 
-$(READ_BACK_DIR)/lef.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins $(call stage_db,final) \
+$(READ_BACK_DIR)/lef.txt: $(HANDOFF_DIR)/$(VIEW_NAME).lef $(HANDOFF_DIR)/$(VIEW_NAME).pins $(call stage_db,final) \
                           $(FLOW_DIR)/read_back_lef.tcl | $(READ_BACK_DIR)
 	READ_BACK_LEF=$< READ_BACK_SECTION=$@ $(READ_BACK_LEF_CMD) > $(READ_BACK_DIR)/lef.log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/lef.log; exit 1; }
@@ -539,22 +559,22 @@ $(READ_BACK_DIR)/lef.txt: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins $
 # The view of a mode is timed in a top with that mode's written constraints.
 READ_BACK_ARCS := $(FLOW_DIR)/read_back_arcs.tcl
 
-READ_BACK_VIEW_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v READ_BACK_LEF=$(HANDOFF_DIR)/$(TOP).lef \
-                     READ_BACK_MODE=$(1) READ_BACK_SDC=$(HANDOFF_DIR)/$(TOP)_$(1)_$(BUILT_GRADE).sdc \
+READ_BACK_VIEW_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(VIEW_NAME).v READ_BACK_LEF=$(HANDOFF_DIR)/$(VIEW_NAME).lef \
+                     READ_BACK_MODE=$(1) READ_BACK_SDC=$(HANDOFF_DIR)/$(VIEW_NAME)_$(1)_$(BUILT_GRADE).sdc \
                      $(PNR_CMD) $(FLOW_DIR)/read_back_view.tcl
 
 define read_back_rule
-$(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).tcl: $(call stage_db,final) $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEW_SDC) \
+$(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).tcl: $(call stage_db,final) $(HANDOFF_DIR)/$(VIEW_NAME)_$(1).spef $(VIEW_SDC) \
         $(FLOW_DIR)/read_back_flat.tcl $(READ_BACK_ARCS) | $(READ_BACK_DIR)
-	READ_BACK_DB=$(call stage_db,final) READ_BACK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef VIEW_SDC=$(VIEW_SDC_DIR)/$(4).sdc \
+	READ_BACK_DB=$(call stage_db,final) READ_BACK_SPEF=$(HANDOFF_DIR)/$(VIEW_NAME)_$(1).spef VIEW_SDC=$(VIEW_SDC_DIR)/$(4).sdc \
 	    VIEW_LIBS="$(2)" VIEW_ROLE=$(3) READ_BACK_INPUTS="$(5)" READ_BACK_OUTPUTS="$(6)" READ_BACK_DATA=$$@ \
 	    $(PNR_CMD) $(FLOW_DIR)/read_back_flat.tcl > $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).log; exit 1; }
 
 $(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).txt: $(READ_BACK_DIR)/flat_$(call view_name,$(4),$(1)).tcl \
-        $(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-        $(HANDOFF_DIR)/$(TOP)_$(4)_$(BUILT_GRADE).sdc $(FLOW_DIR)/read_back_view.tcl $(READ_BACK_ARCS)
-	READ_BACK_DATA=$$< READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_$(call view_name,$(4),$(1)).lib VIEW_CORNER=$(1) \
+        $(HANDOFF_DIR)/$(VIEW_NAME)_$(call view_name,$(4),$(1)).lib $(HANDOFF_DIR)/$(VIEW_NAME).lef $(HANDOFF_DIR)/$(VIEW_NAME).v \
+        $(HANDOFF_DIR)/$(VIEW_NAME)_$(4)_$(BUILT_GRADE).sdc $(FLOW_DIR)/read_back_view.tcl $(READ_BACK_ARCS)
+	READ_BACK_DATA=$$< READ_BACK_VIEW=$(HANDOFF_DIR)/$(VIEW_NAME)_$(call view_name,$(4),$(1)).lib VIEW_CORNER=$(1) \
 	    VIEW_LIBS="$(2)" READ_BACK_INPUTS="$(5)" READ_BACK_OUTPUTS="$(6)" READ_BACK_SECTION=$$@ \
 	    $(call READ_BACK_VIEW_CMD,$(4)) > $(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/view_$(call view_name,$(4),$(1)).log; exit 1; }
@@ -568,15 +588,15 @@ $(eval $(call read_back_rule,FF,$(FAST_LIBS),fast,shift,$(READ_BACK_SHIFT_INPUTS
 # ---- each written SDC alone on the routed netlist --------------------------------------------
 # The file of each mode and grade is also held to the locked periods of its
 # grade: the clock periods, the bounds that follow them and the scan budgets.
-READ_BACK_SDC_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(PNR_CMD) $(FLOW_DIR)/read_back_sdc.tcl
+READ_BACK_SDC_CMD = READ_BACK_NETLIST=$(HANDOFF_DIR)/$(VIEW_NAME).v $(PNR_CMD) $(FLOW_DIR)/read_back_sdc.tcl
 locked_periods = $$(python3 $(FLOW_DIR)/locked_periods.py $(call grade_limits,$(1)) $(2))
 
 # The stem is MODE_GRADE.
 sdc_mode  = $(word 1,$(subst _, ,$(1)))
 sdc_grade = $(word 2,$(subst _, ,$(1)))
 
-$(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read_back_sdc.tcl \
-        $(FLOW_DIR)/locked_periods.py signoff/its.limits.toml signoff/its_900.limits.toml | $(READ_BACK_DIR)
+$(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(VIEW_NAME)_%.sdc $(HANDOFF_DIR)/$(VIEW_NAME).v $(FLOW_DIR)/read_back_sdc.tcl \
+        $(FLOW_DIR)/locked_periods.py $(foreach grade,$(GRADES),$(call grade_limits,$(grade))) | $(READ_BACK_DIR)
 	periods="$(call locked_periods,$(call sdc_grade,$*),$(call sdc_mode,$*))" && \
 	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$< READ_BACK_SECTION=$@ $(READ_BACK_SDC_CMD) > $(READ_BACK_DIR)/sdc_$*.log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/sdc_$*.log; exit 1; }
@@ -587,7 +607,7 @@ $(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v 
 # rounding of the minimum period, so that one set serves both grades. The
 # tolerance is a tenth of the views' least printed step (0.01 ps).
 GRADE_VIEW_TOLERANCE := 0.001
-GRADE_VIEW_FILES     := $(addprefix $(TOP)_,SS.lib FF.lib shift_SS.lib shift_FF.lib SS.spef FF.spef)
+GRADE_VIEW_FILES     := $(addprefix $(VIEW_NAME)_,SS.lib FF.lib shift_SS.lib shift_FF.lib SS.spef FF.spef)
 
 compare_grade_views = python3 $(FLOW_DIR)/compare_views.py $(GRADE_VIEW_TOLERANCE) $(1) $(2) $(GRADE_VIEW_FILES) > $(3)
 
@@ -598,9 +618,9 @@ $(READ_BACK_DIR)/grades.txt: $(GRADE_VIEWS) $(addprefix $(HANDOFF_DIR)/,$(GRADE_
 	mv $@.new $@
 
 # ---- scan chains traced again in the routed netlist ------------------------------------------
-READ_BACK_SCAN_CMD = STAGE_INPUT=$(HANDOFF_DIR)/$(TOP).v $(PNR_CMD) $(FLOW_DIR)/read_back_scan.tcl
+READ_BACK_SCAN_CMD = STAGE_INPUT=$(HANDOFF_DIR)/$(VIEW_NAME).v $(PNR_CMD) $(FLOW_DIR)/read_back_scan.tcl
 
-$(READ_BACK_DIR)/scan.txt: $(SCAN_VIEW) $(HANDOFF_DIR)/$(TOP).v $(FLOW_DIR)/read_back_scan.tcl | $(READ_BACK_DIR)
+$(READ_BACK_DIR)/scan.txt: $(SCAN_VIEW) $(HANDOFF_DIR)/$(VIEW_NAME).v $(FLOW_DIR)/read_back_scan.tcl | $(READ_BACK_DIR)
 	READ_BACK_SCAN=$< READ_BACK_SECTION=$@ $(READ_BACK_SCAN_CMD) > $(READ_BACK_DIR)/scan.log 2>&1 || \
 	    { tail -5 $(READ_BACK_DIR)/scan.log; exit 1; }
 
@@ -614,7 +634,7 @@ $(READ_BACK_DIR)/spares.txt: $(SPARE_VIEW) $(call stage_db,final) $(FLOW_DIR)/re
 # ---- report -------------------------------------------------------------------------------------
 READ_BACK_SECTIONS := $(addprefix $(READ_BACK_DIR)/,lef.txt view_SS.txt view_FF.txt view_shift_SS.txt view_shift_FF.txt \
                                                  $(foreach grade,$(GRADES),sdc_func_$(grade).txt sdc_shift_$(grade).txt) \
-                                                 grades.txt scan.txt spares.txt)
+                                                 $(if $(SECOND_GRADES),grades.txt) scan.txt spares.txt)
 
 # Every section ends on its result line; one that does not was cut short.
 $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
@@ -635,21 +655,30 @@ $(READ_BACK_REPORT): $(READ_BACK_SECTIONS)
 # arcs of the shift view, so it can miss only on its library name.
 BAD_DIR := $(READ_BACK_DIR)/bad
 
+# The 1.1 GHz functional SDC of the main outline, given under this outline's
+# 900 MHz name.
+WRONG_GRADE_SDC := $(BUILD)/its/handoff/its_func_1100.sdc
+
+ifneq ($(LAYOUT),its)
+$(WRONG_GRADE_SDC): FORCE
+	$(MAKE) LAYOUT=its $@
+endif
+
 .PHONY: handoff-check
-handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
+handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT) $(WRONG_GRADE_SDC)
 	@cat $(READ_BACK_REPORT)
 	@for sdc in $(HANDOFF_SDCS); do $(call sdc_alone,$$sdc) || exit 1; done
 	rm -rf $(BAD_DIR)
 	mkdir -p $(BAD_DIR)
 	sed -e 's/^\(  SIZE [0-9.]* BY \)[0-9.]*/\1100.00/' \
-	    -e 's/^\(  PIN\|  END\) apb_paddr\[0\]$$/\1 apb_address_0/' $(HANDOFF_DIR)/$(TOP).lef > $(BAD_DIR)/$(TOP).lef
-	@READ_BACK_LEF=$(BAD_DIR)/$(TOP).lef READ_BACK_SECTION=$(BAD_DIR)/lef.txt $(READ_BACK_LEF_CMD) > $(BAD_DIR)/lef.log 2>&1; \
+	    -e 's/^\(  PIN\|  END\) apb_paddr\[0\]$$/\1 apb_address_0/' $(HANDOFF_DIR)/$(VIEW_NAME).lef > $(BAD_DIR)/$(VIEW_NAME).lef
+	@READ_BACK_LEF=$(BAD_DIR)/$(VIEW_NAME).lef READ_BACK_SECTION=$(BAD_DIR)/lef.txt $(READ_BACK_LEF_CMD) > $(BAD_DIR)/lef.log 2>&1; \
 	if grep '^MISS' $(BAD_DIR)/lef.txt; then \
 	    echo "the LEF read-back refused a wrong outline and pin name, as it must"; \
 	else \
 	    echo "the LEF read-back did not refuse a wrong outline and pin name"; exit 1; \
 	fi
-	@READ_BACK_DATA=$(READ_BACK_DIR)/flat_SS.tcl READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_FF.lib VIEW_CORNER=FF \
+	@READ_BACK_DATA=$(READ_BACK_DIR)/flat_SS.tcl READ_BACK_VIEW=$(HANDOFF_DIR)/$(VIEW_NAME)_FF.lib VIEW_CORNER=FF \
 	    VIEW_LIBS="$(FAST_LIBS)" READ_BACK_SECTION=$(BAD_DIR)/view.txt $(call READ_BACK_VIEW_CMD,func) > $(BAD_DIR)/view.log 2>&1; \
 	if grep -q '^MISS: \(ideal\|driven\):' $(BAD_DIR)/view.txt; then \
 	    grep '^MISS: \(ideal\|driven\):' $(BAD_DIR)/view.txt | head -3; \
@@ -657,7 +686,7 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	else \
 	    echo "the view read-back did not refuse the FF view against SS timing"; exit 1; \
 	fi
-	@READ_BACK_DATA=$(READ_BACK_DIR)/flat_shift_SS.tcl READ_BACK_VIEW=$(HANDOFF_DIR)/$(TOP)_SS.lib VIEW_CORNER=SS \
+	@READ_BACK_DATA=$(READ_BACK_DIR)/flat_shift_SS.tcl READ_BACK_VIEW=$(HANDOFF_DIR)/$(VIEW_NAME)_SS.lib VIEW_CORNER=SS \
 	    VIEW_LIBS="$(SLOW_LIBS)" READ_BACK_INPUTS="$(READ_BACK_SHIFT_INPUTS)" READ_BACK_OUTPUTS="$(READ_BACK_SHIFT_OUTPUTS)" \
 	    READ_BACK_SECTION=$(BAD_DIR)/view_shift.txt $(call READ_BACK_VIEW_CMD,shift) > $(BAD_DIR)/view_shift.log 2>&1; \
 	if grep -q '^MISS' $(BAD_DIR)/view_shift.txt; then \
@@ -666,35 +695,37 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	else \
 	    echo "the shift read-back did not refuse the functional view"; exit 1; \
 	fi
-	sed '/get_ports {msi_ready}/d' $(HANDOFF_DIR)/$(TOP)_func_1100.sdc > $(BAD_DIR)/$(TOP)_func_1100.sdc
-	@periods="$(call locked_periods,1100,func)" && \
-	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$(BAD_DIR)/$(TOP)_func_1100.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc.txt \
+	sed '/get_ports {msi_ready}/d' $(HANDOFF_DIR)/$(VIEW_NAME)_func_$(BUILT_GRADE).sdc > $(BAD_DIR)/$(VIEW_NAME)_func_$(BUILT_GRADE).sdc
+	@periods="$(call locked_periods,$(BUILT_GRADE),func)" && \
+	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$(BAD_DIR)/$(VIEW_NAME)_func_$(BUILT_GRADE).sdc READ_BACK_SECTION=$(BAD_DIR)/sdc.txt \
 	    $(READ_BACK_SDC_CMD) > $(BAD_DIR)/sdc.log 2>&1; \
 	if grep '^MISS' $(BAD_DIR)/sdc.txt; then \
 	    echo "the SDC read-back refused an output without a budget, as it must"; \
 	else \
 	    echo "the SDC read-back did not refuse an output without a budget"; exit 1; \
 	fi
-	cp $(HANDOFF_DIR)/$(TOP)_func_1100.sdc $(BAD_DIR)/$(TOP)_func_900.sdc
+	cp $(WRONG_GRADE_SDC) $(BAD_DIR)/$(VIEW_NAME)_func_900.sdc
 	@periods="$(call locked_periods,900,func)" && \
-	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$(BAD_DIR)/$(TOP)_func_900.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc_grade.txt \
+	READ_BACK_PERIODS="$$periods" READ_BACK_SDC=$(BAD_DIR)/$(VIEW_NAME)_func_900.sdc READ_BACK_SECTION=$(BAD_DIR)/sdc_grade.txt \
 	    $(READ_BACK_SDC_CMD) > $(BAD_DIR)/sdc_grade.log 2>&1; \
 	if grep '^MISS' $(BAD_DIR)/sdc_grade.txt | head -4 | grep .; then \
-	    echo "the SDC read-back refused the 1.1 GHz functional SDC under the 900 MHz name, as it must"; \
+	    echo "the SDC read-back refused the 1.1 GHz functional SDC as $(VIEW_NAME)_func_900.sdc, as it must"; \
 	else \
-	    echo "the SDC read-back did not refuse the 1.1 GHz functional SDC under the 900 MHz name"; exit 1; \
+	    echo "the SDC read-back did not refuse the 1.1 GHz functional SDC as $(VIEW_NAME)_func_900.sdc"; exit 1; \
 	fi
+ifneq ($(SECOND_GRADES),)
 	mkdir -p $(BAD_DIR)/views_900
 	cp $(GRADE_VIEWS) $(BAD_DIR)/views_900/
-	cp $(GRADE_VIEW_DIR)/$(TOP)_FF.lib $(BAD_DIR)/views_900/$(TOP)_SS.lib
+	cp $(GRADE_VIEW_DIR)/$(VIEW_NAME)_FF.lib $(BAD_DIR)/views_900/$(VIEW_NAME)_SS.lib
 	$(call compare_grade_views,$(BAD_DIR)/views_900,$(HANDOFF_DIR),$(BAD_DIR)/grades.txt)
 	@if grep '^MISS' $(BAD_DIR)/grades.txt; then \
 	    echo "the comparison of the grades' views refused the FF view in place of the SS view, as it must"; \
 	else \
 	    echo "the comparison of the grades' views did not refuse the FF view in place of the SS view"; exit 1; \
 	fi
-	echo 'set helpers /opt/signoff/sdc.tcl' | cat $(HANDOFF_DIR)/$(TOP)_shift_900.sdc - > $(BAD_DIR)/$(TOP)_shift_900.sdc
-	@for sdc in $(CONSTRAINTS_DIR)/func.sdc $(BAD_DIR)/$(TOP)_shift_900.sdc; do \
+endif
+	echo 'set helpers /opt/signoff/sdc.tcl' | cat $(HANDOFF_DIR)/$(VIEW_NAME)_shift_900.sdc - > $(BAD_DIR)/$(VIEW_NAME)_shift_900.sdc
+	@for sdc in $(CONSTRAINTS_DIR)/func.sdc $(BAD_DIR)/$(VIEW_NAME)_shift_900.sdc; do \
 	    if $(call sdc_alone,$$sdc); then \
 	        echo "the stand-alone test did not refuse $$sdc"; exit 1; \
 	    else \
@@ -704,8 +735,8 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	awk '$$1 == "chain" { chain = $$2 } \
 	     chain == 3 && $$1 == "flop" && $$2 == 100 { position = $$2; polarity = $$3; name = $$4; next } \
 	     chain == 3 && $$1 == "flop" && $$2 == 101 { print "flop", position, polarity, $$4; $$4 = name } \
-	     { print }' $(SCAN_VIEW) > $(BAD_DIR)/$(TOP)_scan_chains.txt
-	@READ_BACK_SCAN=$(BAD_DIR)/$(TOP)_scan_chains.txt READ_BACK_SECTION=$(BAD_DIR)/scan.txt \
+	     { print }' $(SCAN_VIEW) > $(BAD_DIR)/$(VIEW_NAME)_scan_chains.txt
+	@READ_BACK_SCAN=$(BAD_DIR)/$(VIEW_NAME)_scan_chains.txt READ_BACK_SECTION=$(BAD_DIR)/scan.txt \
 	    $(READ_BACK_SCAN_CMD) > $(BAD_DIR)/scan.log 2>&1; \
 	if grep '^MISS' $(BAD_DIR)/scan.txt; then \
 	    echo "the scan read-back refused two swapped flip-flops, as it must"; \
@@ -713,8 +744,8 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	    echo "the scan read-back did not refuse two swapped flip-flops"; exit 1; \
 	fi
 	awk '$$1 == "spare" && !moved { $$4 = sprintf("%.3f", $$4 + 0.054); moved = 1 } { print }' \
-	    $(SPARE_VIEW) > $(BAD_DIR)/$(TOP)_spares.txt
-	@READ_BACK_SPARES=$(BAD_DIR)/$(TOP)_spares.txt READ_BACK_SECTION=$(BAD_DIR)/spares.txt \
+	    $(SPARE_VIEW) > $(BAD_DIR)/$(VIEW_NAME)_spares.txt
+	@READ_BACK_SPARES=$(BAD_DIR)/$(VIEW_NAME)_spares.txt READ_BACK_SECTION=$(BAD_DIR)/spares.txt \
 	    $(READ_BACK_SPARES_CMD) > $(BAD_DIR)/spares.log 2>&1; \
 	if grep '^MISS' $(BAD_DIR)/spares.txt; then \
 	    echo "the spare read-back refused a spare moved by one site, as it must"; \
@@ -725,6 +756,9 @@ handoff-check: $(HANDOFF_VIEWS) $(READ_BACK_REPORT)
 	    echo "handoff-check: the read-back found misses"; exit 1; \
 	fi
 	@echo "handoff-check: every view read back and compared"
+ifeq ($(LAYOUT)$(ITS_BUILD),its$(BUILD)/its)
+	$(MAKE) LAYOUT=its_tall handoff-check
+endif
 
 # ============================================================================
 # The project's own checks on the final layout
@@ -737,11 +771,11 @@ export CLOCK_LATENCY_LIMIT := 350
 export CLOCK_SKEW_LIMIT    := 80
 CLOCK_SKEW_TIGHT := 10
 
-CHECK_CLOCK = STAGE_INPUT=$(call stage_db,final) CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
+CHECK_CLOCK = STAGE_INPUT=$(call stage_db,final) CHECK_SPEF=$(HANDOFF_DIR)/$(VIEW_NAME)_SS.spef \
               $(PNR_CMD) $(FLOW_DIR)/check_clock.tcl
 
 .PHONY: check-clock
-check-clock: $(HANDOFF_DIR)/$(TOP)_SS.spef
+check-clock: $(HANDOFF_DIR)/$(VIEW_NAME)_SS.spef
 	$(CHECK_CLOCK)
 	@if CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_TIGHT) $(CHECK_CLOCK) > $(PNR_DIR)/check_clock_tight.log 2>&1; then \
 	    echo "check_clock passed a skew bound of $(CLOCK_SKEW_TIGHT) ps"; exit 1; \
@@ -803,9 +837,20 @@ checks: check-clock check-trunk check-cells
 HOLD_REPORT := $(PNR_DIR)/reports/hold_buffers.txt
 
 .PHONY: hold-buffers
+# The count is held to the project's own bounds, and must miss bounds of
+# ten buffers and of one on scan links.
+export HOLD_BUFFER_LIMIT := 1500
+export HOLD_SCAN_LIMIT   := 300
+HOLD_BUFFERS = STAGE_INPUT=$(call stage_db,final) HOLD_REPORT=$(1) $(PNR_CMD) $(FLOW_DIR)/hold_buffers.tcl
+
 hold-buffers: $(call stage_db,final)
-	STAGE_INPUT=$(call stage_db,final) HOLD_REPORT=$(HOLD_REPORT) $(PNR_CMD) $(FLOW_DIR)/hold_buffers.tcl
+	$(call HOLD_BUFFERS,$(HOLD_REPORT))
 	cat $(HOLD_REPORT)
+	@if HOLD_BUFFER_LIMIT=10 HOLD_SCAN_LIMIT=1 $(call HOLD_BUFFERS,$(HOLD_REPORT).tight) > $(PNR_DIR)/hold_buffers_tight.log 2>&1; then \
+	    echo "hold_buffers passed bounds of 10 and 1"; exit 1; \
+	else \
+	    grep MISS $(PNR_DIR)/hold_buffers_tight.log; echo "hold_buffers refused bounds of 10 and 1, as it must"; \
+	fi
 
 # ---- equivalence of the routed netlist with the RTL -----------------------------
 # The scan chains are stitched again after the tree, so the routed netlist
@@ -900,12 +945,20 @@ signoff:
 	if [ -n "$(SIGNOFF_RECORD)" ]; then cp $(CLEAN_DIR)/runs/signoff.csv runs/signoff.csv || status=1; fi; \
 	exit $$status
 
-# Both grades are signed off on the one layout, one configuration after the
-# other, and the project's checks run whatever the sign-off command finds.
+# The main outline is signed off at both grades and the tall outline at
+# 900 MHz, one configuration after the other, and the project's checks of
+# both outlines run whatever the sign-off command finds. Only the tall
+# outline writes its figures to the record; the main outline's runs are
+# compared with theirs.
+OWN_CHECKS      := check-floorplan check-spares-routed checks scan-shift-routed equivalence-routed hold-buffers
+OWN_CHECKS_MAIN := $(OWN_CHECKS) reset-x handoff-check
+OWN_CHECKS_TALL := $(OWN_CHECKS) reset-x-routed
+
 signoff-here: handoff
 	status=0; \
-	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its || status=1; \
-	$(SIGNOFF) run signoff/its_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its_900 || status=1; \
-	$(MAKE) -k check-floorplan check-spares-routed checks reset-x scan-shift-routed equivalence-routed handoff-check \
-	    hold-buffers || status=1; \
+	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/its || status=1; \
+	$(SIGNOFF) run signoff/its_900.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/its_900 || status=1; \
+	$(SIGNOFF) run signoff/its_tall.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its_tall || status=1; \
+	$(MAKE) -k $(OWN_CHECKS_MAIN) || status=1; \
+	$(MAKE) -k LAYOUT=its_tall $(OWN_CHECKS_TALL) || status=1; \
 	exit $$status

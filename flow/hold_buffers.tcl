@@ -55,6 +55,7 @@ proc buffer_kinds {inst} {
 set counts  [dict create]
 set masters [dict create]
 set total   0
+set scan    0
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} continue
     incr total
@@ -63,6 +64,9 @@ foreach inst [$block getInsts] {
         error "hold buffer [$inst getName] drives nothing"
     }
     dict incr counts [join $kinds +]
+    if {"scan_in" in $kinds} {
+        incr scan
+    }
     dict incr masters [[$inst getMaster] getName]
 }
 
@@ -83,4 +87,22 @@ puts $out "by cell"
 foreach master [lsort [dict keys $masters]] {
     puts $out [format "  %-30s %6d" $master [dict get $masters $master]]
 }
+puts $out ""
+puts $out [format "%-32s %6d  limit %s" "hold buffers" $total [setting HOLD_BUFFER_LIMIT]]
+puts $out [format "%-32s %6d  limit %s" "on scan links" $scan [setting HOLD_SCAN_LIMIT]]
 close $out
+
+# ---- limits --------------------------------------------------------------------
+set misses 0
+if {$total > [setting HOLD_BUFFER_LIMIT]} {
+    puts "MISS: $total hold buffers, over [setting HOLD_BUFFER_LIMIT]"
+    incr misses
+}
+if {$scan > [setting HOLD_SCAN_LIMIT]} {
+    puts "MISS: $scan hold buffers on scan links, over [setting HOLD_SCAN_LIMIT]"
+    incr misses
+}
+if {$misses} {
+    exit 1
+}
+puts "hold_buffers: $total hold buffers, $scan on scan links, within the limits"

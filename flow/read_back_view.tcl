@@ -15,6 +15,7 @@ set corner    [setting VIEW_CORNER]
 set mode      [setting READ_BACK_MODE]
 set top       [setting TOP]
 set view_name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set library_expected [setting VIEW_NAME]_$view_name
 set directory [file dirname [setting READ_BACK_SECTION]]
 set misses    {}
 proc miss {text} {
@@ -100,8 +101,8 @@ dict for {name direction} $view_ports {
 }
 if {[llength $cells] != 1} {
     miss "[file tail $view_lib] holds [llength $cells] cells named $top"
-} elseif {$library ne "${top}_$view_name"} {
-    miss "[file tail $view_lib] is the library $library, not ${top}_$view_name"
+} elseif {$library ne $library_expected} {
+    miss "[file tail $view_lib] is the library $library, not $library_expected"
 }
 foreach text $pin_misses {
     miss $text
@@ -227,7 +228,7 @@ set channel [open $section.new w]
 puts $channel "Timing view [file tail $view_lib] against the routed block in $mode_text mode at $corner"
 puts $channel ""
 puts $channel [format "%-28s %s" "cell $top" [expr {[llength $cells] == 1 ? "found" : "missing"}]]
-puts $channel [format "%-28s %s, expected ${top}_$view_name" "library" [expr {$library eq "" ? "none" : $library}]]
+puts $channel [format "%-28s %s, expected $library_expected" "library" [expr {$library eq "" ? "none" : $library}]]
 puts $channel [format "%-28s %d of %d netlist ports, %d pin mismatch(es)" "pins" \
     [dict size $view_ports] [dict size $netlist_ports] [llength $pin_misses]]
 foreach text [lrange $pin_misses 0 9] {

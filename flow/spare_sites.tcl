@@ -15,7 +15,7 @@ proc center_of {inst} {
 
 # ---- places kept free of spares ----------------------------------------------
 # Macros with their halos, each with a clearance, and the channel of the
-# clock trunk from the clk pin northwards. Each is a box in um: x1 y1 x2 y2.
+# clock trunk from the clk pin into the core. Each is a box in um: x1 y1 x2 y2.
 # The pin channels in front of the macros are open to spares, because the
 # logic in them is farther than the reach bound from any cluster south of
 # the macro row.
@@ -37,12 +37,19 @@ proc spare_keep_outs {{clearance ""}} {
         }
     }
     set core [$block getCoreArea]
-    set ly [to_um [$core yMin]]
     set pin [[$block findBTerm clk] getBBox]
-    set trunk_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $::dbu}]
     set half [expr {[setting SPARE_TRUNK_WIDTH] / 2.0 + $clearance}]
-    lappend boxes [list [expr {$trunk_x - $half}] $ly [expr {$trunk_x + $half}] \
-        [expr {$ly + [setting SPARE_TRUNK_LENGTH] + $clearance}]]
+    if {[$pin xMin] == [[$block getDieArea] xMin]} {
+        set lx [to_um [$core xMin]]
+        set trunk_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $::dbu}]
+        lappend boxes [list $lx [expr {$trunk_y - $half}] [expr {$lx + [setting SPARE_TRUNK_LENGTH] + $clearance}] \
+            [expr {$trunk_y + $half}]]
+    } else {
+        set ly [to_um [$core yMin]]
+        set trunk_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $::dbu}]
+        lappend boxes [list [expr {$trunk_x - $half}] $ly [expr {$trunk_x + $half}] \
+            [expr {$ly + [setting SPARE_TRUNK_LENGTH] + $clearance}]]
+    }
     return $boxes
 }
 

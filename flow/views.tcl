@@ -33,18 +33,20 @@ set mode      [setting VIEW_MODE]
 set corner    [setting VIEW_CORNER]
 set grade     [setting VIEW_GRADE]
 set top       [setting TOP]
+set stem      [setting VIEW_NAME]
 set handoff   [setting HANDOFF_DIR]
 set directory [setting VIEW_DIR]
 if {$mode eq "func"} {
     extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
-    write_spef $directory/${top}_$corner.spef
+    write_spef $directory/${stem}_$corner.spef
 }
-read_spef $directory/${top}_$corner.spef
+read_spef $directory/${stem}_$corner.spef
 
 # ---- timing view -------------------------------------------------------------
-# The functional views keep the names without a mode.
+# The files carry the outline's name and the cell the design's. The
+# functional views keep the names without a mode.
 set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
-write_timing_model -library_name ${top}_$name -cell_name $top $directory/${top}_$name.lib
+write_timing_model -library_name ${stem}_$name -cell_name $top $directory/${stem}_$name.lib
 set timing [setting PNR_DIR]/reports/views_${grade}_${name}_timing.txt
 report_checks -path_delay max -format end -group_path_count 5 > $timing
 report_checks -path_delay min -format end -group_path_count 5 >> $timing
@@ -56,11 +58,11 @@ report_checks -path_delay min -format end -group_path_count 5 >> $timing
 # abstract is written once, for both grades.
 if {$mode eq "func" && [setting VIEW_ROLE] eq "slow"} {
     if {[setting VIEW_ABSTRACT]} {
-        write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+        write_abstract_lef -bloat_occupied_layers $handoff/$stem.lef
     }
-    write_sdc $handoff/${top}_func_$grade.sdc
+    write_sdc $handoff/${stem}_func_$grade.sdc
 
     set_mode shift
     read_sdc -mode shift [setting VIEW_SHIFT_SDC]
-    write_sdc $handoff/${top}_shift_$grade.sdc
+    write_sdc $handoff/${stem}_shift_$grade.sdc
 }
