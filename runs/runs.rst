@@ -13,7 +13,9 @@ The figures of the last recorded whole sign-off run (whole12, release 2.1)
 are in runs/signoff.csv, under its for the 1.1 GHz grade and its_900 for
 the 900 MHz grade. The sign-off command writes them when ``make signoff``
 is given ``SIGNOFF_RECORD=--record``. Each release's own figures are in
-the same file at its records commit, which the README names.
+the same file at its records commit. runs/releases.rst gives every release
+with its release and records commits, how to rebuild it and the runs that
+signed it off.
 
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
 Run                              Stage        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Core um2  Cells   Commit
