@@ -29,6 +29,11 @@ export PIN_ORDER        := $(FLOW_DIR)/its_tall.pins
 STAGE_SCRIPT_floorplan  := $(FLOW_DIR)/floorplan_tall.tcl
 FLOORPLAN_SETTINGS      := COMMAND_X REPLAY_X REPLAY_Y CACHE_BACK_STRIP
 
+# ---- power grid ------------------------------------------------------------------
+# The supply pins are the vertical M9 straps. At 7.2 um the 118 um wide die
+# keeps the main die's 16 for each net; at 10.8 it had 10 and 11.
+export PDN_M9_PITCH := 7.2
+
 # ---- speed grades ------------------------------------------------------------------
 GRADES      := 900
 BUILT_GRADE := 900

@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [setting 
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [setting PDN_M6_PITCH] -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [setting PDN_TOP_PITCH] -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch [setting PDN_TOP_PITCH] -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch [setting PDN_TOP_PITCH] -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch [setting PDN_M9_PITCH] -offset 4.0
 
 # The cut pitches keep the M6-M7 and M8-M9 via arrays to the spacing rules
 # of the kit's deck, which the generator's defaults break.
