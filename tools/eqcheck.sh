@@ -16,6 +16,19 @@ name=$(basename "$work")
 stages=$(realpath "$SYNTH_STAGES")
 mkdir -p "$work"
 
+# ---- hints -----------------------------------------------------------------------
+# eqcheck took no hints from a folder beside its working folder (../its/...):
+# the tall outline's proof ended undecided at its budget, and passed in four
+# minutes with a copy of the same stages below the working folder.
+case "$stages" in
+    "$base"/*) ;;
+    *)
+        rm -rf "$base/synth_stages"
+        cp -r "$stages" "$base/synth_stages"
+        stages="$base/synth_stages"
+        ;;
+esac
+
 # ---- reference -----------------------------------------------------------------
 # The RTL drives the scan outputs low; the chains drive them in the layout.
 # Both sides are compared without them.
