@@ -34,6 +34,13 @@ FLOORPLAN_SETTINGS      := COMMAND_X REPLAY_X REPLAY_Y CACHE_BACK_STRIP
 # keeps the main die's 16 for each net; at 10.8 it had 10 and 11.
 export PDN_M9_PITCH := 7.2
 
+# ---- spare cells -----------------------------------------------------------------
+# Reach from the outline's own slack by the sum of plan section 13.3: 224 ps
+# of setup slack on the routed layout leaves 68 um each way, in the core and
+# at the macro row.
+export SPARE_BOUND         := 68
+export SPARE_CHANNEL_BOUND := 68
+
 # ---- speed grades ------------------------------------------------------------------
 GRADES      := 900
 BUILT_GRADE := 900
