@@ -11,8 +11,9 @@ table gives the failing case, its severity, the fix, and the test or run that
 covers it. Findings R1 to R12 come from the first review, C1 to C5 from a second
 reading of the plan, and M rows from the Murphi models. Findings S1 to S4 come
 from the review of the 1.1 GHz speed grade (section 3), V1 to V10 from
-the review of the plan as changed for it (section 4), and T1 to T5 from the
-review of the sign-off of one layout at both grades (section 5).
+the review of the plan as changed for it (section 4), T1 to T5 from the
+review of the sign-off of one layout at both grades (section 5), and U1 to
+U5 from the review of the tall derivative (section 6).
 
 2 Findings
 ==========
@@ -194,9 +195,9 @@ T1    major    A timing view's read-back compares port arcs,  Each grade's writt
                against 1.1 GHz timing agrees on every arc;    budgets. The views of both grades are        900 MHz name; the comparison of the two
                the SDC read-back failed only on a read error  written and compared, and one set ships      sets of views
                or an unconstrained endpoint                   while they agree
-T2    major    A release commit holds the previous release's  The README names for each release the        README release table; plain make signoff
-               runs/signoff.csv, so a plain make signoff of   records commit, whose runs/signoff.csv holds of release 2.1's records commit
-               it compares against the older record and fails the release's own figures, and says that
+T2    major    A release commit holds the previous release's  runs/releases.rst names for each release the release table of runs/releases.rst; plain
+               runs/signoff.csv, so a plain make signoff of   records commit, whose runs/signoff.csv holds make signoff of release 2.1's records
+               it compares against the older record and fails the release's own figures, and says that     commit
                                                               --record writes the record without comparing
                                                               it; the lock is checked in the working
                                                               checkout only
@@ -209,4 +210,52 @@ T4    minor    Each scan port has 40% of its clock's period,  The interface budg
                ns; "every budget the same in ps" was false    integration notes list what differs
 T5    minor    The CI bound allowed 22 minutes against the    CI stays within 20 minutes                   a clean-clone run of .ci/run, recorded in
                requirements' aim of 20                                                                     the README
+===== ======== ============================================== ============================================ ==========================================
+
+6 Review of the tall derivative
+===============================
+
+The derivative in a tall slot (plan, section 19) was reviewed in one pass
+given the requirements, the plan, the locked limits and the project at
+release 2.1. The pass hunted faults in ordinary operation, at limits and
+mode changes, and against the budgets. Each finding below was checked
+against sign-off's figures and the project's flow, and the limits and the
+flow were changed.
+
+===== ======== ============================================== ============================================ ==========================================
+ID    Severity Failing case                                   Fix, or the reason for none                  Covered by
+===== ======== ============================================== ============================================ ==========================================
+U1    major    The derivative's limits differed from the 900  A locked goal holds the die's height over    sign-off's goals check of its_tall; make
+               MHz grade's only in the title, with die area   width between 1.49 and 1.51, so a wide die   LAYOUT=its_tall check-floorplan, and
+               at most 20,915 um2 as the only outline bound.  fails it. The floorplan check of the         check-floorplan-early in CI, each refusing
+               Release 2.1's wide die (177.12 x 118.08 um,    derivative must refuse the main layout's     the main outline's placed DEF
+               20,914 um2) meets it, and the floorplan check  placed DEF
+               compares a DEF only with the settings that
+               built it
+U2    major    Synthesis records its constraints in its       The derivative has no synthesis of its own   make compare-release of the main layout
+               checksum, so a derivative build that           and lays out the main netlist:               against release 2.1's files; the
+               synthesizes at 1.111 ns into the main build    LAYOUT=its_tall calls the main layout's      equivalence proof of the derivative's
+               rewrites its.v (29,060 cells at 1.111 ns       synthesis target, and signoff/its_tall.toml  routed netlist (make LAYOUT=its_tall
+               against 28,208), and the main layout is no     reads build/its/synth/its.v. Its layout      equivalence-routed)
+               longer release 2.1's bytes                     stages read the 900 MHz constraints
+U3    minor    The lock fails on main until the project holds The locked its_tall.limits.toml was          signoff lock; make signoff
+               a copy of the new limits. runs/signoff.csv has committed first, on its own (435b924). The   SIGNOFF_RECORD=--record, whose
+               no its_tall rows, so a plain make signoff      release run records its_tall alone and       signoff-here passes --record only to
+               fails its record check, and a --record run of  compares its and its_900 with release 2.1's  its_tall
+               every configuration would rewrite its and      records without rewriting them
+               its_900 and hide any drift of the main layout
+U4    minor    The grade list, the built grade and the SDC    The grade list, SDCs and limits file are set make LAYOUT=its_tall handoff-check, with
+               read-back were fixed to the main layout's      per layout (flow/its_tall.mk: 900 MHz only,  its refusal of the main layout's 1.1 GHz
+               grades (1.1 GHz and 900 MHz, built at 1.1      its_tall.limits.toml). The derivative's SDCs functional SDC given as
+               GHz). For a layout built at 900 MHz alone the  are read back against its_tall.limits.toml,  its_tall_func_900.sdc
+               read-back misses files or resolves the 1.1 GHz and the read-back must refuse the main
+               SDC and limits, and passes a 1.1 GHz SDC       layout's 1.1 GHz functional SDC given as
+               shipped under the derivative's name            its_tall_func_900.sdc
+U5    minor    The last clean-clone CI run took 19 minutes 31 CI places the main layout as before and      a clean-clone run of .ci/run with both
+               seconds against the 20 that the requirements   checks the derivative's floorplan, pins and  halves timed; not yet run
+               aim at. A second placement, equivalence proof  early sign-off on its floorplan database
+               and early check add about five minutes to the  (make ci-tall). Its placement and proof stay
+               layout half, which was never timed alone       in make signoff unless a clean-clone run
+                                                              shows room. CI times its function and layout
+                                                              halves separately
 ===== ======== ============================================== ============================================ ==========================================

@@ -14,7 +14,8 @@ same layout at release 2.1's commit and gave the same figures, and the
 900 MHz figures come from its configuration its_900. Section 11 gives what
 release 1.3 changed against release 1.2, section 12 what release 2.0
 changes for chip integration, and section 13 which views belong to which
-grade.
+grade. Section 14 covers the tall derivative, a second layout of the block
+for a second die.
 
 1 Views
 =======
@@ -524,3 +525,118 @@ share of the block, per rail     1.5%             1.5%
 The functional setup slack at SS is +43.8 ps at 1.1 GHz and +245.8 ps at
 900 MHz. Hold slack (+7.8 ps at FF), the clock tree figures of section 4
 and every shift-mode figure are the same in both grades.
+
+14 Tall derivative
+==================
+
+The telecom die places one ITS in a tall slot on the west side of its core
+array. The tall derivative ``its_tall`` is a second layout of the same
+netlist, in the 900 MHz long-life grade only (clk 1.111 ns at SS), with its
+own outline, pin edges and floorplan (plan, section 19). Its behaviour at
+the ports and registers, its port budgets and its constraints are those of
+the main layout at 900 MHz. It is in progress for release 3.0 and has no
+release yet.
+
+14.1 Outline and pins
+---------------------
+
+The die is 118.044 x 177.12 um (20,908 um2, 1:1.5), with the long edges
+west and east, and the core is 113.724 x 172.8 um at a margin of 2.16 um.
+The 679 signal pins are on M4 (551 pins, west and east edges) and M5 (128
+pins, south edge). The order of the pins on each edge is given in
+``its_tall.pins``, in the same format as ``its.pins``. Each edge keeps the
+interfaces in the order that they have on the main outline, and the table
+below gives the edges.
+
+========= ===== ====== =========================================== ============================
+Edge      Layer Pins   Interfaces in order                         Pins placed (um from the
+                                                                   south or west die edge)
+========= ===== ====== =========================================== ============================
+west      M4    467    AXI4 read channels, clk (87.564) and rst_n  2.4 to 174.8
+                       (89.580) at the centre, MSI requests, AXI4
+                       write channels
+east      M4    84     redistributor acknowledgments, then         2.7 to 73.6 and 120.6 to
+                       messages                                    130.5
+south     M5    128    scan, pclk (23.052) and presetn (23.628),   2.5 to 36.0 and 73.8 to
+                       APB4                                        115.6
+north     none  0      none
+========= ===== ====== =========================================== ============================
+
+The east pins leave out the stretches of u_coll_table and u_tc_way1, which
+are flush with the east edge, and the south pins that of u_cmd_buf, which
+is flush with the south edge.
+
+14.2 Views
+----------
+
+``make LAYOUT=its_tall handoff`` writes the views below into
+``build/its_tall/handoff/``, and ``make handoff`` writes them after those of
+the main layout. The file names carry ``its_tall``, while the cell in every
+view is ``its``, as in the main layout's views. A library set of a chip top
+can therefore hold one of the two layouts, not both.
+
+============================ =====================================================
+File                         Contents
+============================ =====================================================
+its_tall.gds                 layout with the kit's cell layouts merged; the SRAM
+                             macros are empty cells
+its_tall.lef                 abstract: outline, pins, M1 to M9 obstructions
+its_tall_SS.lib,             timing views of the functional mode at SS and FF,
+its_tall_FF.lib              libraries its_tall_SS and its_tall_FF
+its_tall_shift_SS.lib,       timing views of the scan shift mode, libraries
+its_tall_shift_FF.lib        its_tall_shift_SS and its_tall_shift_FF
+its_tall_SS.spef,            extracted parasitics of each corner
+its_tall_FF.spef
+its_tall.v                   routed netlist
+its_tall_func_900.sdc        functional constraints, clk at 1.111 ns
+its_tall_shift_900.sdc       scan shift constraints, both clocks at 10 ns
+its_tall.pins                pin order on each edge
+its_tall_clock_trunk.txt     clock trunk wire by layer
+its_tall_scan_chains.txt     scan chains flop by flop in shift order, in the
+                             format of section 7
+its_tall_spares.txt          spare cells with cell, location, orientation and
+                             cluster, in the format of section 8
+============================ =====================================================
+
+There is no 1.1 GHz set. The two constraint files hold the same constraints
+as the main layout's ``its_func_900.sdc`` and ``its_shift_900.sdc``, except
+the register named as the reference pin of each port budget, which each
+layout picks from its own clock arrivals. ``make LAYOUT=its_tall
+handoff-check`` reads the views back as in section 9, holds both constraint
+files to the periods of the derivative's own locked limits, and must refuse
+the main layout's 1.1 GHz functional constraints given as
+``its_tall_func_900.sdc``.
+
+14.3 What differs from the main layout
+--------------------------------------
+
+The table below lists what a chip top sees differently in the derivative.
+
+========================= ============================== ==================================
+Item                      Main layout (its, its_900)     Derivative (its_tall)
+========================= ============================== ==================================
+grades                    1.1 GHz and 900 MHz            900 MHz only
+die                       177.12 x 118.08 um             118.044 x 177.12 um
+MSI, AXI4, clk, rst_n     south edge, M5                 west edge, M4
+APB4, scan, pclk, presetn west edge, M4                  south edge, M5
+redistributor port        east edge, M4                  east edge, M4
+supply pins on M9         16 VDD and 16 VSS straps,      10 VDD and 11 VSS straps,
+                          114.5 um long                  172.8 um long
+spare clusters            51                             47
+file names                its                            its_tall, cell its
+========================= ============================== ==================================
+
+The supply straps are 1.6 um wide and 10.8 um apart for each net, as in
+section 3, and run north to south over the whole core. The block keeps its
+share of 1.5% per rail of static drop, and the chip grid above it the other
+1.5%. The power at the workload and the static drop of the derivative are
+given in the run record of its sign-off. clk enters at the west centre,
+and the limits of section 4 apply unchanged: insertion delay at most 350
+ps, skew at most 80 ps at SS with the nine macro clock pins, and every
+clock net above the leaf buffers on M5 to M7. The derivative has a tree
+of its own, so a chip top takes the mean clock arrival, to which the mesh
+node's port registers are balanced, from the derivative's timing views. The
+interface budgets of section 5 and the resets of section 6 are the same.
+The scan chains keep the count, clocks and ports of section 7, but they are
+stitched on the derivative's placement, so its test patterns must be made
+from ``its_tall_scan_chains.txt``.

@@ -18,9 +18,11 @@ core clock runs at 0.909 ns (1.1 GHz) at the slow corner (SS, 0.63 V, 100 C)
 with the long-life derate. Releases 1.0 to 1.3 were layouts of the 900 MHz
 grade, at 1.111 ns, and section 17 gives what the faster grade changed. From
 release 2.1 the one layout is signed off at both grades, and section 18
-gives what differs between them. The APB register
-port runs at 100 MHz on an asynchronous clock. The planned size
-is about 35,000 placed standard cells: the first estimate of 50,000 was
+gives what differs between them. Release 3.0, in progress, adds a second
+layout of the same netlist for a second die, the tall derivative of
+section 19. The APB register port runs at 100 MHz on an asynchronous clock.
+The planned size is about 35,000 placed standard cells: the first
+estimate of 50,000 was
 corrected to 40,000 at RTL freeze and to 35,000 in release 1.1, which adds
 fewer repair and hold buffers (section 12). What is seen at the ports and registers
 is specified in the interface specification (ITS command processor: ports,
@@ -948,6 +950,10 @@ Release Commit   Sign-off runs
                  (release bars of its and its_900) on the same rebuild;
                  release 2.0's layout, byte for byte, signed off at the
                  1.1 GHz and the 900 MHz grade (section 18)
+3.0     none yet in progress, with no release commit yet: the tall
+                 derivative its_tall (section 19), a second layout of the
+                 same netlist at the 900 MHz grade, beside release 2.1's
+                 layout of its and its_900, unchanged
 ======= ======== ============================================================
 
 Releases 1.0 to 1.3 are layouts of the 900 MHz grade, signed off at clk
@@ -1407,3 +1413,353 @@ budget, so the two sets agree (the minimum period at FF differs by
 grade has its own written constraints (its_func_1100.sdc,
 its_func_900.sdc and the two shift files), and the read-back holds each of
 them to its grade's locked periods.
+
+19 Tall derivative
+==================
+
+A second die, the telecom part, places one ITS in a tall slot on the west
+side of its core array. The derivative ``its_tall`` is a second layout of
+the main layout's synthesized netlist (28,208 cells, synthesized at
+0.909 ns) with its own outline, pin edges and floorplan. It ships only in
+the 900 MHz long-life grade, so its layout stages and its sign-off time clk
+at 1.111 ns at SS with the aging derate and every other limit of that grade.
+It has no synthesis of its own: ``make LAYOUT=its_tall`` calls the main
+layout's synthesis target and lays out ``build/its/synth/its.v``, so the
+derivative's build never rewrites the main netlist. Its settings are in
+``flow/its_tall.mk``, which takes the main layout's and changes the outline,
+the pin order, the floorplan script and the grade, and it is built into
+``build/its_tall/``. The main layout and its two grades do not change.
+
+The floorplan below is that of run t7, the last of seven floorplans taken
+through global route (runs/tall.rst).
+
+19.1 Outline
+------------
+
+The outline is sized as in section 8.1, with the long edges west and east,
+from the netlist's cell area at the floorplan (4,227.384 um2) and the
+macros (6,188.756 um2) at 53% utilization:
+
+    core area = (4,227.384 + 6,188.756) / 0.53 = 19,653 um2
+    width = sqrt(19,653 / 1.5) = 114.5 um, height = 1.5 x width = 171.7 um
+
+The height is rounded to 80 row groups of 2.16 um (172.8 um), which keeps
+the M4 pins of macros flush with the north or south edge on track. The
+width is then 19,653 / 172.8 = 113.73 um, rounded down to 2,106 sites of
+0.054 um. The table below gives the outline with a margin of 2.16 um.
+
+=============== ===================== =========== ==================
+Item            Size (um)             Area (um2)  Height over width
+=============== ===================== =========== ==================
+die             118.044 x 177.12      20,908      1.5005
+core            113.724 x 172.8       19,652      1.5195
+=============== ===================== =========== ==================
+
+Cells and macros fill 53.00% of the core. The locked limits hold the
+outline by two goals, die area at most 20,915 um2 and die height over width
+between 1.49 and 1.51. The main layout's die (177.12 x 118.08 um, 20,914
+um2) meets the first and fails the second with 0.667. The floorplan stage
+stops when the utilization leaves 53 +/- 0.5% or the die is not 1:1.5, and
+the floorplan check of the derivative refuses the main layout's placed DEF.
+
+19.2 Pins
+---------
+
+Pins are placed by interface from ``flow/its_tall.pins``, and each edge
+keeps the interfaces in the order that they have on the main outline. A
+macro flush with an edge takes its stretch of that edge and 2 um on each
+side, and the ports of the edge are spread evenly over what is left, with
+one empty slot between interfaces. clk and rst_n stand at the centre of the
+west edge (87.564 and 89.580 um from the south die edge), 2 um apart. Pins
+on the west and east edges are on M4 and those on the south and north edges
+on M5. The table below gives each edge, from the floorplan script and the
+pins of run t7, with the main outline's south edge for comparison.
+
+============= =============================== ====== ========== ====== ==========
+Edge          Interfaces, in order            Layer  Free span  Ports  Pins per
+                                                     (um)              um
+============= =============================== ====== ========== ====== ==========
+west          AXI4 read channels, clk and     M4     172.8      467    2.70
+              rst_n at the centre, MSI
+              requests, AXI4 write channels
+east          redistributor acknowledgments,  M4     82.8       84     1.01
+              then messages
+south         scan, pclk and presetn, APB4    M5     76.5       128    1.67
+north         none                            none   36.8       0      0
+main, south   AXI4 read channels, clk and     M5     127.5      467    3.66
+              rst_n, MSI, AXI4 write channels
+============= =============================== ====== ========== ====== ==========
+
+No macro is flush with the west edge, so its whole length is free. The
+centre pins split it into two halves of 82.4 um: the 204 ports of the AXI4
+read channels take the south half at 2.48 per um, and the 261 ports of the
+MSI requests and the AXI4 write channels the north half at 3.17 per um, one
+pin every 0.31 um, or every sixth or seventh M4 track of 48 nm. The east
+edge loses the stretches of u_coll_table and u_tc_way1, which leaves 2.16 to
+73.84 um and 119.84 to 130.96 um from the south die edge. The south edge
+loses that of u_cmd_buf, which leaves 2.16 to 36.18 um and 73.43 to 115.88
+um from the west die edge. The north edge keeps 16.3 um west of the cache
+row and 10.3 um at each of its two pin channels. On the main outline the
+same 467 ports share 127.5 um of the south edge, because u_cmd_buf and
+u_replay_buf are flush with it, at 3.66 pins per um. The derivative's west
+edge is 36% longer and carries 26% fewer pins per um.
+
+19.3 Regions
+------------
+
+Data flows from west to east across the short dimension. MSI requests and
+AXI read data enter on the west, S0 at the west centre addresses the ways,
+S1 compares the read data that leave the ways into their pin channels, S2
+reads the collection table on the east edge, and the tracker and the message
+port, south-east, send the message east. Over a macro only M6 runs west to
+east, because the fakerams block M1 to M4 and M5 and M7 are vertical. A
+west-to-east wire that crosses a macro therefore has one layer. The six ways
+of 16.72 um with their pin channels need about 142 um in one row, more than
+the 113.7 um core, and columns of ways across the core overflowed on M6
+(runs t1 and t2). The ways are therefore placed along the north edge, where
+little traffic crosses them, and the band under them stays open on every
+layer.
+
+The table below gives the regions of run t7. The logic in each is where the
+placer put the unit's registers, since no region is fenced.
+
+======================= ============================================================================
+Region                  Contents
+======================= ============================================================================
+north edge              the cache row, tops flush with the north edge and flush with the east edge:
+                        u_dc_way0 (MY) and u_dc_way1 (R0) facing a pin channel of 14.256 um,
+                        u_tc_way0 (MY) back to back with u_dc_way1, and u_tc_way1 (R0) facing
+                        u_tc_way0 across a second channel; west of it 18.3 um of rows with the
+                        device cache's valid flops
+under the device pair   u_tc_way2 (MY) and u_tc_way3 (R0), a keep-out and both halos below the row
+                        (15.08 um, on the M4 track 15.12 um), continuing the device pair's channel
+east edge, under        u_coll_table (R0, pins west), flush with the east edge, level with ways 2
+u_tc_way1               and 3
+band under the row,     S1 and S2 registers, the translation cache's valid and replacement flops;
+column east of the      the band is 15.12 um tall and the column between u_tc_way3 and
+stack                   u_coll_table 39.3 um wide
+pin channels            logic and spare cells, almost no registers (soft blockages)
+west edge               AXI manager along the pins, MSI input at the centre beside clk and rst_n
+centre                  the 26.9 um between u_cmd_buf and the stack: S0 and the replay head, S3,
+                        the collection valid flops, executor, walker and the core reset
+                        synchronizer in the west half, tracker and redistributor port in the east
+south-west              u_cmd_buf (R0, pins west), flush with the south edge 36 um from the core's
+                        west edge; u_replay_buf (MY, pins east), 14.256 um from the west edge and
+                        30 um above the core's south edge, its pins in the channel in front of
+                        u_cmd_buf; command fetch, register file, APB crossing and the pclk reset
+                        synchronizers between them and the south pins
+south-east              tracker, the APB read data register and, along the east pins, the
+                        redistributor port, in the 44.5 um east of u_cmd_buf
+======================= ============================================================================
+
+Soft placement blockages keep the 14 um in front of every macro's pins
+free, as in section 8.2, and a 3 um strip behind the back of each way
+(west of u_dc_way0 and u_tc_way2, east of u_tc_way3), where wires that cross
+a way on M6 come down to the cells. u_dc_way1's strip lies on u_tc_way0 and
+u_tc_way1's on the core edge. The command buffer stands clear of the west
+pins, so that the AXI read data reaches its pins and the units east of it
+without crossing it (run t4), and flush with the south edge, since a
+command buffer lifted off the edge with the replay buffer on top made a
+58 um tall block in front of the west pins (run t5). Ways 2 and 3 and the
+table stand a keep-out below the row, not against it, because macros that
+abut at a north or south edge leave their M4 pins too close for the router
+(run t6).
+
+The picture below shows the placed registers of run t7 by unit (``make
+picture-units LAYOUT=its_tall``), with the macros in grey and the other
+cells faint.
+
+.. figure:: figures/its_tall_units.png
+   :width: 60%
+
+   Placed registers of the tall derivative by unit, run t7.
+
+The colours of the picture's key are those below, from the top, with the
+number of registers of each unit.
+
+=================== ========= ==========
+Unit                Colour    Registers
+=================== ========= ==========
+u_xlate             blue      2,879
+u_tracker           orange    2,456
+u_axi_mgr           green     483
+u_regs              red       327
+u_cmd_fetch         purple    326
+u_cmd_exec          brown     220
+u_table_walk        pink      193
+u_redist_port       olive     146
+u_apb_if            cyan      93
+u_msi_in            black     78
+reset synchronizers yellow    6
+spare cells         white     893
+=================== ========= ==========
+
+19.4 Clock
+----------
+
+clk enters at the west centre, and its tree is built as in sections 6 and
+7.3: everything above the leaf buffers on M5 to M7 under the double-spacing
+rule, the nine macro clock pins on the register tree, and u_cmd_buf and
+u_replay_buf clocked up to 30 ps early. The limits are those of the
+specification: insertion delay at most 350 ps and skew at most 80 ps at SS
+across the registers and all nine macro clock pins.
+
+The longest trunk leg is the Manhattan distance from the clk pin to the
+farthest sink in the routed DEF, where a macro's clock pin lies near the
+top of its pin edge. The table below compares the two outlines.
+
+======================= =============================== ===============================
+Figure                  Main layout (release 2.1)       Derivative (run t7)
+======================= =============================== ===============================
+clk pin                 south edge, x 87.564 um         west edge, y 87.564 um
+farthest sink           u_coll_table clock pin, north-  u_apb_if.read_data_q[10],
+                        east corner, 195.1 um           south-east corner, 191.6 um
+farthest macro clock    u_coll_table, 195.1 um          u_tc_way1, north-east, 186.3 um
+pin
+far corner of the core  204.0 um                        203.3 um
+======================= =============================== ===============================
+
+Both pins stand at the middle of a long edge, so the leg is half the long
+core edge plus the short one in both outlines (86.4 + 114.5 um against
+113.7 + 86.4 um), and the derivative's is 3.5 um shorter. The own clock
+check of run t7 read an insertion delay of 244.2 ps and a skew of 57.5 ps
+at SS, with u_cmd_buf the earliest sink, and its trunk has 647, 1,465 and
+1,135 um of wire on M5, M6 and M7 and none below M5 (236.7 ps, 46.9 ps and
+653, 1,835 and 987 um in release 2.0).
+
+19.5 Power grid
+---------------
+
+The grid is that of section 9, with the same straps, and the same pitches
+below M9. Those follow from the macros' widths and power density, not from
+the outline: M5 at 2.7 um over the macros to reach their M4 pins and 1.35
+um over the replay buffer, M5 and M6 at 5.4 um over the core, and M7 and M8
+at 10.8 um. The M9 straps are the block's supply pins and run north to
+south over the whole core height. At the main pitch of 10.8 um the 118.044
+um wide die holds 10 VDD and 11 VSS straps, against 16 of each in the
+177.12 um wide main die. The derivative's M9 pitch is 7.2 um (10.8 x
+118.044 / 177.12, rounded to 0.1 um), which gives 15 VDD and 16 VSS
+straps.
+
+The table below gives sign-off's static drop at the 900 MHz grade's macro
+power for both pitches, on the layout of run t7 (the signal wires are the
+same in both). The worst point is inside u_replay_buf in both, as in the
+main layout.
+
+============ ============ ============ ======================
+M9 pitch     VDD          VSS          Run
+============ ============ ============ ======================
+10.8 um      1.217%       1.197%       tall1 (t7)
+7.2 um       1.146%       1.189%       tall_m9 (t7, M9 only)
+============ ============ ============ ======================
+
+The drop stays above the main layout's 1.04% and 0.83% at 900 MHz (run
+whole12). The replay buffer's own M5 grid sets most of it (section 9), and
+in the derivative the buffer stands 14 um from the west die edge, where the
+grid reaches it from one side only. Both figures are within the block's
+share of 1.5% per rail.
+
+19.6 Spares
+-----------
+
+The spare mix is that of section 13.2, with SLVT cells. The lattice is
+drawn from the same 20 um pitch, as an odd number of columns and rows over
+the core: 7 columns and 9 rows at 16.25 x 19.2 um. Sites are kept clear of
+the macros by 2 um, of the core edge by 4 um, and of the trunk channel,
+which runs 40 um east from the west-centre clk pin and is 10 um wide
+(the spare stage takes its direction from the pin's edge). Of the
+63 sites, 47 get a cluster, which is 846 spares and 47 tie cells, against
+51 clusters in the main layout.
+
+The table below gives the spare check of run t7's routed layout at the
+main layout's bounds of 42 and 43 um. The macro row is every cell above the
+bottom of the north row (132.96 um), which in the derivative includes the
+rows west of the row and both channels.
+
+================================ ============ ============ ============
+Cells                            Largest      One fix      Two fixes
+                                 distance
+================================ ============ ============ ============
+core, 31,348 cells               22.3 um      98.9%        98.8%
+macro row, 2,474 cells           20.5 um      78.1%        76.5%
+registers of the executor,       not          100%         100%
+walker, tracker and register     reported
+file, 3,196 cells
+================================ ============ ============ ============
+
+The derivative keeps more slack at 1.111 ns than the main layout at 0.909
+ns. The worst setup slack of its extracted layout in the flow is 224.4 ps
+(run t7), for which the sum of section 13.3 allows 68 um, in the core and
+at the macro row alike. The spare check of the derivative holds that bound
+(flow/its_tall.mk). At 68 um every cell of both groups, and every register
+of the four control units, has the spares of two fixes within reach (run
+t7 with the 7.2 um M9 grid). The table above gives the shares at the main
+layout's bounds of 42 and 43 um, where 1.2% of the core's cells and 23.5%
+of the macro row's, all outside the control units, lack the spares of a
+second fix.
+
+19.7 Budgets and margins
+------------------------
+
+At 1.111 ns the usable cycle is 1,078 ps after the 33 ps of setup
+uncertainty. The port budgets outside the block are the same in ps as in
+section 7.2, which leaves 633 ps inside the block behind the MSI ports,
+578 ps behind AXI4 and 468 ps behind the redistributor port. The flow
+margins are those of section 7.4, with the 150 ps setup reserve for
+metal-only fixes at placement, clock tree and global route.
+
+The main layout was repaired at 0.909 ns to that reserve, and every path
+bounded by one period gains 202 ps at 1.111 ns, so it reads +245.8 ps at 900
+MHz (run whole12). The derivative is repaired at 1.111 ns to the same
+reserve, and its repair stops once every path keeps 150 ps, with what the
+logic leaves above that. The flow reads +224.7 ps at SS after global route
+and +224.4 ps on the extracted layout after the ECO stage, and +7.3 ps of
+hold at FF (run t7). The repair needed fewer SLVT cells (3.8% of the placed
+cells against 11.4%) and fewer hold buffers (857, 50 of them on scan links,
+against 1,157 and 67). The routed derivative holds 34,715 cells, within the
+cell check's 35,500 +/- 10%. Sign-off's slack and drop figures of the
+derivative come from its sign-off run.
+
+19.8 What differs from the main layout
+--------------------------------------
+
+The table below lists what differs between the two layouts of the one
+netlist, and why.
+
+===================== ======================== ======================== ==================================
+Item                  Main layout              Derivative               Why
+===================== ======================== ======================== ==================================
+grades                1.1 GHz and 900 MHz,     900 MHz, built at        the telecom part ships the
+                      built at 0.909 ns        1.111 ns                 long-life grade only
+netlist               synthesized at 0.909 ns  the same netlist         one netlist, proven once; the
+                                                                        derivative cannot rewrite it
+die                   177.12 x 118.08 um,      118.044 x 177.12 um,     the tall slot; die aspect goal
+                      20,914 um2               20,908 um2               of 1.49 to 1.51
+utilization           52.65%                   53.00%                   the main outline is fixed from
+                                                                        release 1.3, the derivative's
+                                                                        sized for its netlist
+MSI, AXI4, clk, rst_n south edge, M5           west edge, M4            the slot's neighbours
+APB4, scan, pclk,     west edge, M4            south edge, M5           the slot's neighbours
+presetn
+cache ways            one north row of three   a north row of two       a row of six ways and channels
+                      mirrored pairs           pairs, ways 2 and 3      (142 um) does not fit the 113.7
+                                               under the device pair    um core
+u_coll_table          north-east corner        east edge, under         beside S2 and the east port
+                                               u_tc_way1
+u_cmd_buf             south-west corner, pins  south edge at 36 um,     clear of the west pins
+                      east                     pins west
+u_replay_buf          south edge, south centre 14.256 um from the west  beside S0 and the MSI input,
+                                               edge, 30 um up, pins     sharing u_cmd_buf's channel
+                                               east
+blockages             14 um in front of pins   and a 3 um strip behind  wires crossing a way on M6 come
+                                               each way's back          down there
+M9 supply straps      16 VDD, 16 VSS at 10.8   15 VDD, 16 VSS at 7.2    the same supply pins per net in
+                      um                       um                       the narrower die
+clk root              south centre, longest    west centre, longest     the pin edge
+                      leg 195.1 um             leg 191.6 um
+spare trunk channel   north from the clk pin   east from the clk pin    follows the clk pin's edge
+spare clusters        51                       47                       the same pitch over another core
+spare reach           42 um, 43 um             68 um                    the derivative's own slack
+SLVT share            11.4%                    3.8%                     repaired at 1.111 ns
+hand-off views        its, both grades         its_tall, 900 MHz only   the cell is ``its`` in both
+===================== ======================== ======================== ==================================

@@ -17,6 +17,11 @@ the same file at its records commit. runs/releases.rst gives every release
 with its release and records commits, how to rebuild it and the runs that
 signed it off.
 
+Runs t1 to t7 are floorplans of the tall derivative its_tall, in its core
+of 113.724 x 172.8 um, and their overflow is counted in gcell edges. The
+slacks of t6 are those of global route, and its DRC count is that of the
+router's checker. The slacks of t7 are the flow's after the ECO stage.
+
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
 Run                              Stage        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Core um2  Cells   Commit
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
@@ -78,4 +83,13 @@ rel7 (grades.rst)                release      +43.8     0        +7.8      0    
 rel8 (grades.rst)                release      +245.8    0        +7.8      0         0      19,782    35,578  26505eb
 ci4a5 (grades.rst)               CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     4a5cca7
 whole13 (grades.rst)             sign-off     +43.8     0        +7.8      0         0      19,782    35,578  424f345
+t1 (tall.rst)                    global route n/a       n/a      n/a       31 edges  n/a    19,652    n/a     work tree
+t2 (tall.rst)                    global route n/a       n/a      n/a       40 edges  n/a    19,652    n/a     work tree
+t3 (tall.rst)                    global route n/a       n/a      n/a       7 edges   n/a    19,652    n/a     work tree
+t4 (tall.rst)                    global route n/a       n/a      n/a       1 edge    n/a    19,652    n/a     work tree
+t5 (tall.rst)                    global route n/a       n/a      n/a       7 edges   n/a    19,652    n/a     work tree
+t6 (tall.rst)                    route        +217.0    0        +8.0      0         6      19,652    n/a     work tree
+t7 (tall.rst)                    GDS          +224.4    0        +7.3      0         0      19,652    34,715  0bfd134
+tall1 (tall.rst)                 sign-off     +225.0    0        +7.7      0         0      19,652    34,715  0bfd134
+tall_m9 (tall.rst)               power, IR    n/a       n/a      n/a       0         0      19,652    34,715  0480954
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
