@@ -251,10 +251,10 @@ U4    minor    The grade list, the built grade and the SDC    The grade list, SD
                read-back misses files or resolves the 1.1 GHz and the read-back must refuse the main
                SDC and limits, and passes a 1.1 GHz SDC       layout's 1.1 GHz functional SDC given as
                shipped under the derivative's name            its_tall_func_900.sdc
-U5    minor    The last clean-clone CI run took 19 minutes 31 CI places the main layout as before and      a clean-clone run of .ci/run with both
-               seconds against the 20 that the requirements   checks the derivative's floorplan, pins and  halves timed; not yet run
-               aim at. A second placement, equivalence proof  early sign-off on its floorplan database
-               and early check add about five minutes to the  (make ci-tall). Its placement and proof stay
+U5    minor    The last clean-clone CI run took 19 minutes 31 CI places the main layout as before and      run cidb1, a clean-clone run of .ci/run
+               seconds against the 20 that the requirements   checks the derivative's floorplan, pins and  at db1da06: 21 minutes 28 seconds, the
+               aim at. A second placement, equivalence proof  early sign-off on its floorplan database     function half 1,283 s and the layout half
+               and early check add about five minutes to the  (make ci-tall). Its placement and proof stay 1,005 s; over the aim, and open
                layout half, which was never timed alone       in make signoff unless a clean-clone run
                                                               shows room. CI times its function and layout
                                                               halves separately

@@ -223,12 +223,30 @@ each of its bad inputs, the main layout's 1.1 GHz functional SDC given as
 its_tall_func_900.sdc among them (four misses on the clk period and the
 bounds that follow it).
 
-7 What was not run
+7 CI (run cidb1)
+================
+
+``.ci/run`` ran from a clean clone of commit db1da06 with an empty HOME
+and passed in 1,288 s, 21 minutes 28 seconds, against 19 minutes 31
+seconds at commit 4a5cca7 (run ci4a5). The two halves run side by side and
+report their own times:
+
+.. code-block:: text
+
+   ci-layout: 1005 s, exit 0
+   ci-function: 1283 s, exit 0
+
+The function half, whose mutant compile sets the time, took about two
+minutes longer than in run ci4a5, while the layout half now also builds the
+derivative's floorplan and runs its floorplan check, its refusal of the
+main layout's placed design and sign-off's early checks on it. CI is over
+the 20-minute aim, so the derivative's placement and equivalence proof run
+in ``make signoff`` only.
+
+8 What was not run
 ==================
 
 - Only t7's database is kept. The figures of t1 to t6 are those of their
   global route and rule-check reports, and they have no cell count.
-- The time of CI with the derivative's floorplan checks was measured
-  separately (runs/runs.rst).
 - The SRAM views are typical only, so the timing of every path through a
   macro and the power and drop figures are estimates.

@@ -66,22 +66,20 @@ behind each row.
 
 ## What is closed and what is open
 
-Closed: the specification, the review table with every finding covered
-(those of the speed grade and of the two-grade sign-off included), the
-protocol models (`make model`), the RTL, the testbench, the constraints of
-both modes and both grades, the flow to GDS with the spare clusters, and the
-hand-off views with each grade's constraints and their read-back. The main
-layout's sign-off of releases 1.0 to 2.1 is closed, release 2.1 at both
-grades, and nothing is pending.
+Closed: the specification, the review table, the protocol models, the
+RTL, the testbench, the constraints of both modes and grades, the flow of
+both outlines to GDS with spares, and the hand-off views with their
+read-back. The main layout's releases 1.0 to 2.1 are signed off, and
+nothing is pending.
 
 The items below are open. None of them stands in the pending list, and
 [runs/releases.rst](runs/releases.rst) gives each in full.
 
-- `its_tall` is not signed off. Its whole sign-off (run tall1) failed
-  only the record check, since no run has recorded it yet. The release run
-  (`make signoff SIGNOFF_RECORD=--record` from a clean clone), the
-  `--release` bars of all three configurations and the comparison of the
-  rebuilt main layout with release 2.1 are still to be run.
+- `its_tall` is not signed off. Its sign-off (run tall1) failed only the
+  record check, which its release run writes. That run, the `--release`
+  bars and the comparison with release 2.1 are still to come.
+- CI took 21 minutes 28 seconds (run cidb1). The derivative's placement
+  and proof run in `make signoff` only.
 - `its_tall` drops 1.15% on VDD and 1.19% on VSS at the replay buffer,
   within the 1.5% share but above the main layout's 1.04% and 0.83%.
 - The input ports keep the least setup slack at 1.1 GHz, +43.8 ps against
@@ -115,8 +113,9 @@ Test command: `make ci`
 
 `make ci` runs sign-off's checks of the RTL and testbench, the main flow
 through placement with its equivalence proof, sign-off's early checks, the
-floorplan and spare checks, and the tall derivative's floorplan checks. A run from a clean clone of commit 4a5cca7 took
-19 minutes 31 seconds (run ci4a5). `make bench` runs the testbench, `make
+floorplan and spare checks, and the tall derivative's floorplan checks. A
+clean-clone run at commit db1da06 took 21 minutes 28 seconds (run cidb1),
+over the 20-minute aim. `make bench` runs the testbench, `make
 handoff` builds GDS and every hand-off view, and `make handoff-check` and
 `make checks` run the project's own checks on them. `make signoff` clones
 the committed design, rebuilds it and signs it off in every configuration
