@@ -620,17 +620,19 @@ die                       177.12 x 118.08 um             118.044 x 177.12 um
 MSI, AXI4, clk, rst_n     south edge, M5                 west edge, M4
 APB4, scan, pclk, presetn west edge, M4                  south edge, M5
 redistributor port        east edge, M4                  east edge, M4
-supply pins on M9         16 VDD and 16 VSS straps,      10 VDD and 11 VSS straps,
-                          114.5 um long                  172.8 um long
+supply pins on M9         16 VDD and 16 VSS straps,      15 VDD and 16 VSS straps,
+                          114.5 um long, 10.8 um apart   172.8 um long, 7.2 um apart
 spare clusters            51                             47
 file names                its                            its_tall, cell its
 ========================= ============================== ==================================
 
-The supply straps are 1.6 um wide and 10.8 um apart for each net, as in
-section 3, and run north to south over the whole core. The block keeps its
+The supply straps are 1.6 um wide, as in section 3, and 7.2 um apart for
+each net, so that the narrower die keeps the main die's number of supply
+pins. They run north to south over the whole core. The block keeps its
 share of 1.5% per rail of static drop, and the chip grid above it the other
-1.5%. The power at the workload and the static drop of the derivative are
-given in the run record of its sign-off. clk enters at the west centre,
+1.5%. At the TT workload the derivative draws 37.18 mW, 33.15 mW of it in the
+macros, and its static drop is 1.15% on VDD and 1.19% on VSS, worst inside
+u_replay_buf (run whole14, estimates on the typical SRAM views). clk enters at the west centre,
 and the limits of section 4 apply unchanged: insertion delay at most 350
 ps, skew at most 80 ps at SS with the nine macro clock pins, and every
 clock net above the leaf buffers on M5 to M7. The derivative has a tree

@@ -950,10 +950,12 @@ Release Commit   Sign-off runs
                  (release bars of its and its_900) on the same rebuild;
                  release 2.0's layout, byte for byte, signed off at the
                  1.1 GHz and the 900 MHz grade (section 18)
-3.0     none yet in progress, with no release commit yet: the tall
+3.0     4c0bdc3  whole14 (``make signoff``, its, its_900 and its_tall on
+                 one rebuild) and rel9 (release bars of its_tall); the tall
                  derivative its_tall (section 19), a second layout of the
                  same netlist at the 900 MHz grade, beside release 2.1's
-                 layout of its and its_900, unchanged
+                 layout of its and its_900, byte for byte; the release bars
+                 of its and its_900 are still to run
 ======= ======== ============================================================
 
 Releases 1.0 to 1.3 are layouts of the 900 MHz grade, signed off at clk
@@ -1717,8 +1719,10 @@ and +224.4 ps on the extracted layout after the ECO stage, and +7.3 ps of
 hold at FF (run t7). The repair needed fewer SLVT cells (3.8% of the placed
 cells against 11.4%) and fewer hold buffers (857, 50 of them on scan links,
 against 1,157 and 67). The routed derivative holds 34,715 cells, within the
-cell check's 35,500 +/- 10%. Sign-off's slack and drop figures of the
-derivative come from its sign-off run.
+cell check's 35,500 +/- 10%. Sign-off read +224.7 ps of setup at SS and
++7.7 ps of hold at FF on the release rebuild (run whole14). The worst hold
+endpoint is the APB input apb_paddr[9], which the clock tree stage held to
+its 8 ps margin and extraction reads 0.3 ps lower.
 
 19.8 What differs from the main layout
 --------------------------------------

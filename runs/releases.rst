@@ -39,11 +39,16 @@ Release Grade       Release  Records commit         What a clean clone's make   
                                                                                    and rel5 at 77935d0)
 2.1     1.1 GHz and 26505eb  424f345                release 2.0's layout, signed   whole12, rel7, rel8
         900 MHz                                     off in both configurations
+3.0     1.1 GHz and 4c0bdc3  the commit after it    both outlines: release 2.1's   whole14; release bars
+        900 MHz;                                    layout, signed off in both     of its_tall (rel9); those
+        its_tall                                    configurations, and the tall   of its and its_900 not
+        900 MHz                                     derivative its_tall            yet run
 ======= =========== ======== ====================== ============================== ========================
 
 runs/runs.rst names the record of every run. runs/speed1.rst holds
 the speed grade's runs, runs/whole10.rst release 2.0's release run and
-runs/grades.rst release 2.1's, at both grades.
+runs/grades.rst release 2.1's, at both grades, and runs/tall.rst the
+tall derivative's floorplans and release 3.0's release run.
 
 2 Rebuilding a release
 ======================

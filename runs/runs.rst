@@ -93,4 +93,5 @@ t7 (tall.rst)                    GDS          +224.4    0        +7.3      0    
 tall1 (tall.rst)                 sign-off     +225.0    0        +7.7      0         0      19,652    34,715  0bfd134
 tall_m9 (tall.rst)               power, IR    n/a       n/a      n/a       0         0      19,652    34,715  0480954
 cidb1 (tall.rst)                 CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     db1da06
+whole14 (tall.rst)               sign-off     +224.7    0        +7.7      0         0      19,652    34,715  4c0bdc3
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

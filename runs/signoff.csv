@@ -29,3 +29,19 @@ its_900,setup_slack_ns,0.245787
 its_900,synth_cells,28208
 its_900,timed_endpoints,30843
 its_900,wire_length_um,249837
+its_tall,bench_hit_latency_cycles,4
+its_tall,bench_hit_throughput_pct,100
+its_tall,cell_area_um2,5583.32
+its_tall,core_area_um2,19651.5
+its_tall,die_area_um2,20908
+its_tall,die_aspect,1.50046
+its_tall,excepted_endpoints,708
+its_tall,exceptions,15
+its_tall,hold_slack_ns,0.007668
+its_tall,max_delays_ns,11.111
+its_tall,period_ns,1.111
+its_tall,power_mw,37.1813
+its_tall,setup_slack_ns,0.224739
+its_tall,synth_cells,28208
+its_tall,timed_endpoints,30843
+its_tall,wire_length_um,262379

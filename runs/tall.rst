@@ -243,9 +243,104 @@ main layout's placed design and sign-off's early checks on it. CI is over
 the 20-minute aim, so the derivative's placement and equivalence proof run
 in ``make signoff`` only.
 
-8 What was not run
+8 Release run (run whole14)
+===========================
+
+``make signoff SIGNOFF_RECORD=--record`` at commit 4c0bdc3 cloned the
+commit, rebuilt both layouts from nothing and signed them off,
+one configuration after the other, then ran the project's checks of both
+outlines. It ended with exit 0 after 5,772 s (96 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS its: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS its_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS its_tall: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The runs of its and its_900 were compared with release 2.1's record and
+passed its 17 items each (``record 17 of 17``); only its_tall was written
+to runs/signoff.csv, and its rows are the only change to that file. The
+lock does not apply in a clone, which has no lock folder beside it. Every
+own check of both outlines passed and refused each of its bad inputs (37
+refusals in the log), and both routed netlists were proved equivalent to
+the RTL with scan_en at 0.
+
+``make compare-release`` on the rebuild, against release 2.1's DEF,
+netlist and GDS (rebuilt from commit 26505eb on this machine and copied
+aside first), found the DEF and netlist the same bytes and the GDS the same
+content, and refused a copy with one shape moved. The reference files have
+these sums:
+
+.. code-block:: text
+
+   2e59634fa0bd2b6f7c2f880f5edc6a1eebb996676292c9188e42a3dc9376636b  its.def
+   d958ea3577c6786f4d917c1fdba04e3bcbf2c1c31bf15fd28bbe428c58034171  its.v
+
+The table below gives the derivative's sign-off slacks by mode and corner.
+
+====== ====== ============== ============
+Mode   Corner Setup (ps)     Hold (ps)
+====== ====== ============== ============
+func   SS     +224.7         +19.5
+func   TT     +306.5         +14.8
+func   FF     +333.9         +7.7
+shift  SS     +5,723.7       +19.5
+shift  TT     +5,804.9       +14.8
+shift  FF     +5,842.6       +7.7
+====== ====== ============== ============
+
+Sign-off names the worst endpoint of each: setup at SS from axi_arready to
+u_axi_mgr.ar_table_q[0], hold at FF from apb_paddr[9] to
+u_apb_if.xfer_addr_q[9]. Sign-off lists one path a check, so the five
+worst register endpoints below come from the flow's slow and fast view
+sessions of the same routed layout, on their extracted parasitics, with
+the view constraints (no driving cells on the ports).
+
+.. code-block:: text
+
+   setup, clk, SS                                    required  actual  slack (ps)
+   u_msi_in.head_bad_q$_DFFE_PP_/D                    1252.55  1019.32  233.23
+   u_axi_mgr.ar_table_q[0]$_DFFE_PP_/D                1251.27  1017.78  233.48
+   u_axi_mgr.ar_wide_q[0]$_DFFE_PP_/D                 1251.04  1016.54  234.51
+   u_redist_port.ack_data_q[10]$_DFFE_PP_/D           1249.49  1013.59  235.90
+   u_cmd_fetch.base_next_q[47]$_DFF_P_/D              1265.15  1028.72  236.43
+   hold, clk, FF
+   u_tracker.g_entry[90].target_q[2]$_DFF_P_/SI        133.57   144.31   10.74
+   u_tracker.g_entry[5].intid_q[4]$_DFF_P_/SI          133.31   144.24   10.93
+   u_tracker.g_entry[41].target_q[5]$_DFF_P_/SI        137.46   148.48   11.02
+   u_tracker.g_entry[94].intid_q[5]$_DFF_P_/SI         131.27   142.31   11.04
+   u_axi_mgr.r_data_q[55]$_DFF_P_/D                    142.89   153.96   11.07
+   hold, pclk, FF (the view session ties no driver to the APB inputs)
+   u_apb_if.xfer_wdata_q[4]$_DFFE_PP_/D                 58.63    62.44    3.81
+
+Power at the TT workload is 37.18 mW, 33.15 mW of it in the macros, and the
+static drop is 1.146% on VDD and 1.189% on VSS, worst inside u_replay_buf.
+The own clock check read 244.3 ps of insertion delay and 57.6 ps of skew at
+SS. The table below sets the derivative against the main layout at 900 MHz
+(run whole12).
+
+============================ ================== ==================
+Figure at 900 MHz            its_900 (whole12)  its_tall (whole14)
+============================ ================== ==================
+setup at SS, func            +245.8 ps          +224.7 ps
+hold at FF                   +7.8 ps            +7.7 ps
+insertion delay, skew at SS  236.7, 46.9 ps     244.3, 57.6 ps
+power at the TT workload     37.18 mW           37.18 mW
+static drop VDD, VSS         1.04%, 0.83%       1.15%, 1.19%
+placed cells                 35,578             34,715
+hold buffers (scan links)    1,157 (67)         857 (50)
+SLVT share                   11.4%              3.8%
+die                          177.12 x 118.08 um 118.044 x 177.12 um
+============================ ================== ==================
+
+Section 4 explains why setup and hold fall below the main layout's at 900
+MHz, and section 5 the drop.
+
+9 What was not run
 ==================
 
+- ``signoff run --release`` of its and its_900 on whole14's rebuild;
+  that of its_tall is run rel9 if the runs table lists it.
 - Only t7's database is kept. The figures of t1 to t6 are those of their
   global route and rule-check reports, and they have no cell count.
 - The SRAM views are typical only, so the timing of every path through a

@@ -7,9 +7,8 @@ is one flat block (`its`) on ASAP7 with nine SRAM macros. The main layout is
 signed off at 1.1 GHz (`its`, clk 0.909 ns at SS) and at the 900 MHz
 long-life grade (`its_900`, clk 1.111 ns at SS), both with the aging derate.
 A derivative layout, `its_tall`, is the same design in a tall slot of a
-second die and ships in the 900 MHz grade only. It is not signed off yet:
-its whole sign-off passed every check but the record, which its release
-run writes. The block is handed to chip integration as GDS, SS and FF
+second die and ships in the 900 MHz grade only. Run whole14 signed off
+all three configurations on one clean rebuild of commit 4c0bdc3. The block is handed to chip integration as GDS, SS and FF
 timing views, each grade's constraints, pin order and a clock-trunk report.
 
 ![Routed layout of release 2.1](doc/figures/its_routed_small.png)
@@ -19,10 +18,8 @@ timing views, each grade's constraints, pin order and a clock-trunk report.
 The figures of `its` and `its_900` come from run whole12, the clean rebuild
 of commit 26505eb (release 2.1), unless a cell names another run. "Same"
 means that the figure of `its` holds, because the grades share the layout.
-The figures of `its_tall` come from run tall1, the whole sign-off of
-layout t7 (commit 0bfd134), and from the project's checks on t7, except
-the drop, which run tall_m9 gave with the M9 grid of commit 0480954
-([runs/tall.rst](runs/tall.rst)). Figures marked (est.) rest on the
+The figures of `its_tall` come from run whole14, the clean rebuild of
+commit 4c0bdc3 ([runs/tall.rst](runs/tall.rst)). Figures marked (est.) rest on the
 typical-only SRAM views.
 [runs/releases.rst](runs/releases.rst) gives the other corners and the check
 behind each row.
@@ -30,39 +27,39 @@ behind each row.
 | Target | Limit | its (1.1 GHz) | its_900 | its_tall |
 |---|---|---|---|---|
 | clk period at SS | 0.909 ns (its), 1.111 ns | 0.909 ns | 1.111 ns | 1.111 ns |
-| setup at SS, routed, with aging | at least 0 | +43.8 ps | +245.8 ps | +225.0 ps |
-| setup in shift mode at SS | at least 0 | +5,711.0 ps | same | +5,724.3 ps |
+| setup at SS, routed, with aging | at least 0 | +43.8 ps | +245.8 ps | +224.7 ps |
+| setup in shift mode at SS | at least 0 | +5,711.0 ps | same | +5,723.7 ps |
 | hold, routed, both modes | at least 0 | +7.8 ps (FF) | same | +7.7 ps (FF) |
-| clk insertion delay at SS | at most 350 ps | 236.7 ps | same | 244.2 ps |
-| clk skew at SS, macros included | at most 80 ps | 46.9 ps | same | 57.5 ps |
-| port skew at SS | at most 5% of the period | 12.5 of 45.5 ps | 12.5 of 55.6 ps | 6.5 of 55.6 ps |
+| clk insertion delay at SS | at most 350 ps | 236.7 ps | same | 244.3 ps |
+| clk skew at SS, macros included | at most 80 ps | 46.9 ps | same | 57.6 ps |
+| port skew at SS | at most 5% of the period | 12.5 of 45.5 ps | 12.5 of 55.6 ps | 7.2 of 55.6 ps |
 | clock slew at SS | at most 60 ps | none over 60 ps | same | none over 60 ps |
 | data slew at SS | at most 100 ps | 84.7 ps | same | 84.0 ps |
 | clock trunk below M5 | none | none | same | none |
 | router and DRC violations | 0 | 0 | same | 0 |
-| static IR drop per rail | at most 1.5% | 1.27% VDD, 1.01% VSS (est.) | 1.04% VDD, 0.83% VSS (est.) | 1.15% VDD, 1.19% VSS (est., tall_m9) |
+| static IR drop per rail | at most 1.5% | 1.27% VDD, 1.01% VSS (est.) | 1.04% VDD, 0.83% VSS (est.) | 1.15% VDD, 1.19% VSS (est.) |
 | power at the workload, TT | recorded | 45.16 mW (est.) | 37.18 mW (est.) | 37.18 mW (est.) |
 | hit throughput per 100 cycles | 100 | 100 | 100 | 100 |
 | hit latency in cycles | at most 5 | 4 | 4 | 4 |
 | lines, branches covered | 90% | 98.2%, 96.7% | 97.9%, 96.7% | 97.9%, 96.7% |
 | mutants caught, all and control | 85%, 70% | 93.3%, 100% | same | 93.3%, 100% |
-| written SDCs against the grade | agree | agree | agree, 1.1 GHz SDC refused | agree, 1.1 GHz SDC refused (t7) |
+| written SDCs against the grade | agree | agree | agree, 1.1 GHz SDC refused | agree, 1.1 GHz SDC refused |
 | timing views of the grades | equal, or one set each | one set, equal | same | one grade, one set |
 | die area | at most 20,915 um2 | 20,914 um2 (177.12 x 118.08 um) | same | 20,908 um2 (118.044 x 177.12 um) |
 | die height over width | 1.49 to 1.51 (its_tall) | 0.67, no limit | same | 1.5005 |
 | utilization at the floorplan | 53% +/- 0.5% | 52.65% | same | 53.00% |
 | outline, pins, pin order | release 1.3's (main layout) | unchanged | same | its own (plan section 19) |
-| placed standard cells | about 35,600, within 10% | 35,578 | same | 34,715 (t7) |
+| placed standard cells | about 35,600, within 10% | 35,578 | same | 34,715 |
 | cells | at most 80,000 | 35,578 placed, 28,208 synthesized | same | 34,715 placed, 28,208 synthesized |
-| hold buffers (on scan links) | at most 1,500 (300) | 1,157 (67) | same | 857 (50) (t7) |
-| SLVT share | at most 32% | 11.4% | same | 3.8% (t7) |
+| hold buffers (on scan links) | at most 1,500 (300) | 1,157 (67) | same | 857 (50) |
+| SLVT share | at most 32% | 11.4% | same | 3.8% |
 | spare cells | count and mix of plan section 13 | 969 in 51 clusters | same | 893 in 47 clusters |
-| distance to the nearest spare | at most 42 um, 43 um in the macro row (main layout) | 22.0 um, 19.6 um in the row | same | 22.3 um, 20.5 um in the row, bound 68 um (t7) |
-| spares of two fixes in reach | reported | 99.3% of the core | same | 100% at 68 um (t7) |
-| scan chains | 16 (15 clk, 1 pclk) | 16 | same | 16 (t7) |
-| routed netlist, scan_en at 0 | equivalent to the RTL | equivalent | same | equivalent (t7) |
-| timing views read back | within 3 ps | within 1.9 ps | same | within 3 ps (t7) |
-| hand-off views read back | every view | all agree | same | all agree (t7) |
+| distance to the nearest spare | at most 42 um, 43 um in the macro row (main layout) | 22.0 um, 19.6 um in the row | same | 22.3 um, 20.5 um in the row, bound 68 um |
+| spares of two fixes in reach | reported | 99.3% of the core | same | 100% at 68 um |
+| scan chains | 16 (15 clk, 1 pclk) | 16 | same | 16 |
+| routed netlist, scan_en at 0 | equivalent to the RTL | equivalent | same | equivalent |
+| timing views read back | within 3 ps | within 1.9 ps | same | within 3 ps |
+| hand-off views read back | every view | all agree | same | all agree |
 
 ## What is closed and what is open
 
@@ -75,9 +72,8 @@ nothing is pending.
 The items below are open. None of them stands in the pending list, and
 [runs/releases.rst](runs/releases.rst) gives each in full.
 
-- `its_tall` is not signed off. Its sign-off (run tall1) failed only the
-  record check, which its release run writes. That run, the `--release`
-  bars and the comparison with release 2.1 are still to come.
+- Release 3.0 is not closed: the `--release` bars of `its` and `its_900`
+  on whole14's rebuild are still to run.
 - CI took 21 minutes 28 seconds (run cidb1). The derivative's placement
   and proof run in `make signoff` only.
 - `its_tall` drops 1.15% on VDD and 1.19% on VSS at the replay buffer,
