@@ -94,4 +94,5 @@ tall1 (tall.rst)                 sign-off     +225.0    0        +7.7      0    
 tall_m9 (tall.rst)               power, IR    n/a       n/a      n/a       0         0      19,652    34,715  0480954
 cidb1 (tall.rst)                 CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     db1da06
 whole14 (tall.rst)               sign-off     +224.7    0        +7.7      0         0      19,652    34,715  4c0bdc3
+rel9 (tall.rst)                  release      +224.7    0        +7.7      0         0      19,652    34,715  4c0bdc3
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

@@ -336,11 +336,18 @@ die                          177.12 x 118.08 um 118.044 x 177.12 um
 Section 4 explains why setup and hold fall below the main layout's at 900
 MHz, and section 5 the drop.
 
+``signoff run signoff/its_tall.toml --release`` on whole14's rebuild (run
+rel9) gave the release bars of the derivative:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS its_tall: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 9 What was not run
 ==================
 
-- ``signoff run --release`` of its and its_900 on whole14's rebuild;
-  that of its_tall is run rel9 if the runs table lists it.
+- ``signoff run --release`` of its and its_900 on whole14's rebuild.
 - Only t7's database is kept. The figures of t1 to t6 are those of their
   global route and rule-check reports, and they have no cell count.
 - The SRAM views are typical only, so the timing of every path through a

@@ -72,8 +72,9 @@ nothing is pending.
 The items below are open. None of them stands in the pending list, and
 [runs/releases.rst](runs/releases.rst) gives each in full.
 
-- Release 3.0 is not closed: the `--release` bars of `its` and `its_900`
-  on whole14's rebuild are still to run.
+- Release 3.0 is not closed: the `--release` bars passed for `its_tall`
+  (run rel9), and those of `its` and `its_900` on whole14's rebuild are
+  still to run.
 - CI took 21 minutes 28 seconds (run cidb1). The derivative's placement
   and proof run in `make signoff` only.
 - `its_tall` drops 1.15% on VDD and 1.19% on VSS at the replay buffer,
