@@ -1760,6 +1760,17 @@ module its_tb;
     @(negedge clk);
     #0.2;
     rst_n = 1'b0;
+
+    // no port takes or offers a transfer once the reset is asserted
+    #0.01;
+    if (msi_ready || redist_ack_ready || axi_rready || axi_bready) begin
+      fail($sformatf("ready high after rst_n fell: msi_ready %0d redist_ack_ready %0d axi_rready %0d axi_bready %0d",
+                     msi_ready, redist_ack_ready, axi_rready, axi_bready));
+    end
+    if (redist_msg_valid || axi_arvalid || axi_awvalid || axi_wvalid) begin
+      fail($sformatf("valid high after rst_n fell: redist_msg_valid %0d axi_arvalid %0d axi_awvalid %0d axi_wvalid %0d",
+                     redist_msg_valid, axi_arvalid, axi_awvalid, axi_wvalid));
+    end
     msi_pause = 1'b1;
     msi_q.delete();
     model.core_reset();
@@ -1854,6 +1865,9 @@ module its_tb;
   task automatic test_apb_reset();
     bit [19:0] devs[$];
     bit [6:0]  targets[$];
+    bit [31:0] rdata;
+    bit        err;
+    longint    start;
     longint    h0;
     longint    r0;
     longint    w0;
@@ -1911,6 +1925,20 @@ module its_tb;
     ack_random_order = 1'b0;
     ack_lat_lo = 60;
     ack_lat_hi = 60;
+
+    // the reset asserted in the cycle in which PREADY is high
+    note("APB reset: asserted while PREADY is high");
+    fork
+      reg_xfer(1'b0, R_TYPER, 32'h0, 4'h0, rdata, err, start);
+    join_none
+    @(posedge apb_pready);
+    #0.5;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #4.1;
+    presetn = 1'b1;
+    wait (!u_apb.busy);
+    read_typer();
   endtask
 
   // ==========================================================================

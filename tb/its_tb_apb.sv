@@ -81,15 +81,22 @@ module its_tb_apb
       penable <= 1'b1;
       waits = 0;
       @(posedge pclk);
-      while (!pready && waits <= 400) begin
+      while (!pready && presetn && waits <= 400) begin
         waits++;
         if (waits == 8) fail($sformatf("APB %s at 0x%04h: no PREADY within 8 cycles of the access phase",
                                        rq_write ? "write" : "read", rq_addr));
         @(posedge pclk);
       end
-      if (!pready) fail("APB transfer never completed");
-      rs_rdata = prdata;
-      rs_err   = pslverr;
+
+      // An APB reset cuts the transfer, and the manager returns to idle with it.
+      if (!presetn) begin
+        rs_rdata = 32'h0;
+        rs_err   = 1'b1;
+      end else begin
+        if (!pready) fail("APB transfer never completed");
+        rs_rdata = prdata;
+        rs_err   = pslverr;
+      end
       psel    <= 1'b0;
       penable <= 1'b0;
       if (trace) note($sformatf("APB %s 0x%04h data 0x%08h err %0d", rq_write ? "write" : "read", rq_addr,
@@ -100,6 +107,15 @@ module its_tb_apb
 
   // ---- PREADY stays low while the interface is in reset ---------------------
   int reset_edges;
+
+  // The reset is asserted asynchronously, so PREADY falls with it. Power-on
+  // is left out, since the simulator gives no edge for a reset low from the start.
+  always @(negedge presetn) begin
+    if ($realtime > 1.0) begin
+      #0.01;
+      if (pready) fail("APB PREADY high after presetn fell");
+    end
+  end
 
   always @(posedge pclk) begin
     if (!presetn) begin
