@@ -91,19 +91,27 @@ module its_apb_if (
     assign abandon = request_q && !core_ready_sync;
     assign answer  = request_q && core_ready_sync && acknowledge_sync;
 
+    // apb_pready falls as soon as the APB reset is asserted, so its flop
+    // takes the synchronized reset asynchronously.
+    always_ff @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+        end else begin
+            ready_q <= refuse || abandon || answer;
+        end
+    end
+
     always_ff @(posedge pclk) begin
         if (!rst_n) begin
             select_q      <= 1'b0;
             enable_q      <= 1'b0;
             request_q     <= 1'b0;
-            ready_q       <= 1'b0;
             done_q        <= 1'b0;
             slave_error_q <= 1'b0;
         end else begin
             select_q      <= apb_psel;
             enable_q      <= apb_penable;
             done_q        <= ready_q;
-            ready_q       <= refuse || abandon || answer;
             slave_error_q <= refuse || abandon || (answer && resp_error);
             if (start) begin
                 request_q <= 1'b1;

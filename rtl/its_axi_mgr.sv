@@ -96,7 +96,9 @@ module its_axi_mgr (
     assign ar_pop       = ar_valid_q[0] && axi_arready;
     assign ar_head_load = ar_valid_q[1] ? ar_pop : (ar_push && (!ar_valid_q[0] || ar_pop));
 
-    always_ff @(posedge clk) begin
+    // axi_arvalid falls as soon as the reset is asserted, so the queue's
+    // valid flags take the synchronized reset asynchronously.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ar_valid_q <= 2'b00;
         end else begin
@@ -153,7 +155,8 @@ module its_axi_mgr (
     assign aw_head_load = aw_valid_q[1] ? aw_pop : (write_push && (!aw_valid_q[0] || aw_pop));
     assign w_head_load  = w_valid_q[1]  ? w_pop  : (write_push && (!w_valid_q[0]  || w_pop));
 
-    always_ff @(posedge clk) begin
+    // axi_awvalid and axi_wvalid fall as soon as the reset is asserted.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             aw_valid_q <= 2'b00;
             w_valid_q  <= 2'b00;
@@ -207,15 +210,22 @@ module its_axi_mgr (
     logic [3:0]   b_id_q;
     logic         b_error_q;
 
-    always_ff @(posedge clk) begin
+    // axi_rready and axi_bready fall as soon as the reset is asserted.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_ready_q <= 1'b0;
-            r_valid_q        <= 1'b0;
-            b_valid_q        <= 1'b0;
         end else begin
             response_ready_q <= 1'b1;
-            r_valid_q        <= axi_rvalid && response_ready_q;
-            b_valid_q        <= axi_bvalid && response_ready_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            r_valid_q <= 1'b0;
+            b_valid_q <= 1'b0;
+        end else begin
+            r_valid_q <= axi_rvalid && response_ready_q;
+            b_valid_q <= axi_bvalid && response_ready_q;
         end
     end
 

@@ -57,13 +57,21 @@ module its_msi_in (
     assign head_valid_next = handshake | (pop ? tail_valid_q : head_valid_q);
     assign tail_valid_next = pop ? (tail_valid_q & handshake) : (tail_valid_q | (handshake & head_valid_q));
 
+    // msi_ready falls as soon as the reset is asserted, so its flop takes
+    // the synchronized reset asynchronously.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+        end else begin
+            ready_q <= window_open & ~tail_valid_next;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ready_q      <= 1'b0;
             head_valid_q <= 1'b0;
             tail_valid_q <= 1'b0;
         end else begin
-            ready_q      <= window_open & ~tail_valid_next;
             head_valid_q <= head_valid_next;
             tail_valid_q <= tail_valid_next;
         end

@@ -39,15 +39,23 @@ module its_redist_port (
     assign head_valid_next = msg_push | (pop ? tail_valid_q : head_valid_q);
     assign tail_valid_next = pop ? (tail_valid_q & msg_push) : (tail_valid_q | (msg_push & head_valid_q));
 
-    always_ff @(posedge clk) begin
+    // redist_msg_valid falls as soon as the reset is asserted, so the queue's
+    // valid flags take the synchronized reset asynchronously.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid_q <= 1'b0;
             tail_valid_q <= 1'b0;
-            level_q      <= 2'd2;
         end else begin
             head_valid_q <= head_valid_next;
             tail_valid_q <= tail_valid_next;
-            level_q      <= window_open ? ({1'b0, head_valid_next} + {1'b0, tail_valid_next}) : 2'd2;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            level_q <= 2'd2;
+        end else begin
+            level_q <= window_open ? ({1'b0, head_valid_next} + {1'b0, tail_valid_next}) : 2'd2;
         end
     end
 
@@ -75,12 +83,19 @@ module its_redist_port (
     // ---- acknowledgment input register --------------------------------------
     logic ack_ready_q;
 
-    always_ff @(posedge clk) begin
+    // redist_ack_ready falls as soon as the reset is asserted.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_ready_q <= 1'b0;
-            ack_valid_q <= 1'b0;
         end else begin
             ack_ready_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ack_valid_q <= 1'b0;
+        end else begin
             ack_valid_q <= redist_ack_valid & ack_ready_q;
         end
     end
