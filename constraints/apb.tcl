@@ -28,9 +28,10 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to $clk
 set_false_path -hold -from [get_clocks pclk] -to $clk_first_stages
 
 # ---- clk to pclk -------------------------------------------------------------
-# The held response (read data and error) is stable from before the
-# acknowledgment rises until the request falls. One pclk period is the least
-# time before the synchronized acknowledgment selects it.
+# The held response (read data and error) is loaded only at the clk edge at
+# which the acknowledgment rises, in reset too, and is stable until the next
+# request is served. One pclk period is the least time before the
+# synchronized acknowledgment selects it.
 set_max_delay $pclk_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 # A held word has no hold check.
 set_false_path -hold -from $held_response -to [get_clocks pclk]

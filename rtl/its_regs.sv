@@ -62,8 +62,8 @@ module its_regs #(
     // ---- request crossing ---------------------------------------------------
     // The request is a four-phase handshake from the pclk domain. The held
     // request fields are read only in the cycle in which the synchronized
-    // request is served, and the response fields are held while the
-    // acknowledge is high.
+    // request is served, and the response fields change only at that edge,
+    // so they are stable while the acknowledge is high.
     logic       request_sync;
     logic       acknowledge_q;
     logic [5:0] settle_q;
@@ -192,8 +192,8 @@ module its_regs #(
     assign write_cwriter    = write_access && ({xfer_addr, 2'b00} == OFFSET_CWRITER) && (merged[19:12] <= cmd_size_q);
 
     // ---- access group -------------------------------------------------------
-    // Configuration and response registers change only when a request is
-    // served, so they share one clock gate.
+    // Configuration registers change only when a request is served or in
+    // reset, so they share one clock gate.
     logic access_clk;
 
     its_clock_gate u_access_gate (
@@ -233,7 +233,21 @@ module its_regs #(
         end
     end
 
-    always_ff @(posedge access_clk) begin
+    // The held response is loaded only at the edge that serves a request,
+    // never in reset, so it stays stable while the pclk side takes it, even
+    // when a core reset begins in that time. request_sync is 0 in reset, so
+    // a request left over from before a reset is served after it, and the
+    // settle count answers it with an error.
+    logic response_clk;
+
+    its_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (serve),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
         resp_rdata_q <= (perform && !xfer_write) ? read_value : '0;
         resp_error_q <= !perform || !address_hit;
     end
@@ -367,6 +381,13 @@ module its_regs #(
     assert property (@(posedge clk) disable iff (!rst_n)
         acknowledge_q && request_sync |=> $stable(resp_rdata_q) && $stable(resp_error_q))
         else $error("response changed while the acknowledge was high");
+
+    // The pclk side takes the held response up to one pclk period after the
+    // acknowledge, and a core reset may fall in that time, so the held
+    // response changes only at the edge that serves a request, in reset too.
+    assert property (@(posedge clk) disable iff (scan_en)
+        !$isunknown($past({resp_rdata_q, resp_error_q})) && $changed({resp_rdata_q, resp_error_q}) |-> $past(serve))
+        else $error("held response changed in a cycle that served no request");
 
     assert property (@(posedge clk) disable iff (!rst_n)
         perform |-> $stable(xfer_write) && $stable(xfer_addr) && $stable(xfer_wdata) && $stable(xfer_strobe))

@@ -112,7 +112,7 @@ reason = "held request fields, read only in the cycle that serves the synchroniz
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.resp_*_q*"]
-reason = "held response fields, stable while the acknowledgment is high"
+reason = "held response fields, loaded only at the edge that serves a request and stable while the acknowledgment is high"
 
 # ---- structure ---------------------------------------------------------------
 [[allow]]
