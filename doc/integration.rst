@@ -192,7 +192,7 @@ state with it. For 256 cycles after a core reset ends, msi_ready stays low,
 no message is sent and acknowledgments are accepted and dropped. The
 redistributors are not reset with the block. Each message and acknowledgment
 carries a 4-bit epoch, so an acknowledgment must return within 16 core
-resets of its message.
+resets of its message, and never after a power-on reset.
 
 7 Scan
 ======

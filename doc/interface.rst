@@ -103,11 +103,13 @@ rst_n alone (core reset)     Every clk-domain register returns to its reset valu
 presetn alone (APB reset)    The APB interface returns to idle. No clk-domain register changes, and MSI
                              translation, commands and messages continue. A register write whose request
                              had already reached the clk domain completes there.
-both together (power-on)     As both of the above. The epoch is cleared to 0 while both are asserted.
+both together (power-on)     As both of the above, except that the epoch is cleared to 0 and does not
+                             advance.
 ============================ ==========================================================================
 
 At power-on, ``rst_n`` and ``presetn`` must be asserted together for at least
-four cycles of each clock, with both clocks running.
+four cycles of each clock, with both clocks running. A reset alone may be of
+any length.
 
 No port accepts a transfer while the logic behind it is in reset. While the
 core is in reset ``msi_ready``, ``redist_ack_ready``, ``axi_rready`` and
@@ -117,7 +119,8 @@ channel state with ``rst_n``. While the APB interface is in reset
 ``apb_pready`` is 0.
 
 For 256 clk cycles after a core reset ends, ``msi_ready`` stays 0, no message
-is sent, and acknowledgments are accepted and dropped. Acknowledgments of
+is sent, and acknowledgments are accepted and dropped. ``msi_ready`` rises one
+cycle after these 256 cycles. Acknowledgments of
 messages sent before the reset are also recognised by their epoch and dropped
 at any later time.
 
@@ -169,7 +172,8 @@ block takes one request and sends one message in every cycle.
 
 A request that misses is held in a replay buffer of 32 entries while its
 entries are read from memory, and is looked up again afterwards. The block
-keeps taking requests that hit while misses wait, as long as the replay buffer
+keeps taking requests that hit while misses wait, one a cycle except while a
+fill or the lookup of a waiting request uses the pipeline, as long as the replay buffer
 has room. Requests are therefore not delivered in the order they were taken:
 the order between messages for different requests is free. The order of
 set-pending messages that all hit without any command in between is the order
@@ -211,7 +215,8 @@ MAPTI, MOVI, DISCARD, INV   every ITE in the translation-cache set of its Device
 INVALL                      every cached DTE and ITE
 =========================== ============================================================
 
-A MAPTI refused for its INTID removes no entry (section 7.3).
+A command that fails a check, or gets an AXI error on a table read, removes no
+entry (section 7.3).
 
 Two devices whose DeviceIDs share a device-cache set therefore both stay
 cached as long as no third device of that set is filled and no command above
@@ -265,16 +270,20 @@ Bits     Field      Content
 
 A message holds its tag from the cycle it is formed until its acknowledgment
 is taken, and no other message carries that tag meanwhile. The block has
-TRACKER_ENTRIES tags (64 unless stated otherwise; the TYPER register gives the
-number). When all are in use, new messages wait.
+TRACKER_ENTRIES tags (96 in the delivered block, 32 to 96 supported; TYPER
+gives the number). When all are in use, new messages wait.
 
 The epoch is a 4-bit count of core resets. It is cleared at power-on and
 advances by one at the end of each core reset alone, wrapping from 15 to 0; a
-core reset that overlaps an APB reset counts as power-on. An acknowledgment
+core reset that overlaps an APB reset counts as power-on. A core reset and an
+APB reset overlap when both inputs are 0 at the same time. When one input falls
+within two clk cycles after the other rises, the epoch may be cleared or
+advanced. An acknowledgment
 whose EPOCH differs from the current epoch is dropped, as is one whose TAG is
 not in use or not below TRACKER_ENTRIES. A dropped acknowledgment has no other
 effect. Because the epoch wraps, every message must be acknowledged before 16
-further core resets have ended.
+further core resets have ended. An acknowledgment of a message sent before a
+power-on reset must not arrive after it.
 
 The tracker forgets every message at a core reset. A SYNC, MOVI, DISCARD or
 MOVALL after a core reset therefore waits only for messages sent since that
@@ -321,10 +330,13 @@ Commands are 32 bytes, read from a ring in memory at CMD_BASE, which holds
 CWRITER past them. While CTLR.ENABLED is 1 the block reads commands from
 CREADR up to CWRITER, executes them one at a time in ring order, and advances
 CREADR past each command when it has completed. The queue is empty when
-CREADR equals CWRITER. Up to 64 commands are read ahead.
+CREADR equals CWRITER. Up to 64 commands from CREADR on, the one being executed
+included, are read ahead.
 
 When ENABLED is cleared, the command being executed completes, no further
-command starts, and commands read ahead are discarded. When ENABLED is set
+command starts, and commands read ahead are discarded. Command reads already
+requested may still be presented and answered until QUIESCENT reads 1, and
+their data is discarded. When ENABLED is set
 again, execution resumes at CREADR.
 
 7.2 Command format
@@ -356,7 +368,9 @@ The table below gives each command and its effect. Every command takes effect
 for all requests that start translation after it completes. An MSI taken while
 a command is queued or executing may be translated with the tables as they were
 before or after that command (the order is free), but any message formed after
-the command has completed reflects it. This holds also for a request that was
+the command has completed reflects it (messages leave in the order they are
+formed, and at most two formed before the completion are presented after it).
+This holds also for a request that was
 waiting in the replay buffer while the command ran.
 
 ========= ====== ======================================================================================
@@ -411,7 +425,7 @@ V, SIZE and ITT as given. DISCARD writes the whole ITE as 0. When a table write
 of MAPD, MAPTI, MOVI or DISCARD gets an AXI error response, the cache entries
 are still removed (the write may have reached memory), no message is sent, and
 the command fails with TABLE_ACCESS. MOVI completes once its set-pending
-message has been sent, without waiting for that acknowledgment. MOVALL with
+message has been formed, which may still wait at the port, without waiting for that acknowledgment. MOVALL with
 TARGET equal to TARGET2 completes at once.
 
 8 APB registers
@@ -455,8 +469,10 @@ CBASER_LO, CBASER_HI, DTBASER_LO and DTBASER_HI ignore writes while ENABLED is
 a command that is still completing after ENABLED was cleared then does not
 advance CREADR. A write to CWRITER with
 an offset at or beyond the ring size is ignored, and if SIZE is reduced below
-CWRITER the queue reads as empty. Counters are 32 bits and wrap, and may show
-an event one cycle after it.
+CWRITER the queue reads as empty and CWRITER keeps its value. Counters are 32 bits and wrap, and may show
+an event one cycle after it. Bits outside the listed fields read 0 and ignore
+writes. A request taken before a DTBASER write completes may be walked with the
+old or the new base.
 
 8.2 Error record
 ----------------
@@ -536,7 +552,7 @@ CREADR and a write to CBASER                  CBASER is written only while ENABL
 The block reads commands and reads and writes table entries. Command reads use
 ARID 0, INCR bursts of 16-byte beats (ARSIZE 4) of one to eight commands, that
 never cross the end of the ring or a 4 KB boundary. Table reads use ARID 1,
-one 8-byte beat (ARSIZE 3, ARLEN 0); the entry is in ``axi_rdata[63:0]`` when
+one 8-byte beat (ARSIZE 3, ARLEN 0, ARBURST INCR); the entry is in ``axi_rdata[63:0]`` when
 ``axi_araddr[3]`` is 0, else in ``axi_rdata[127:64]``. Table writes use AWID 1,
 one 8-byte beat (AWSIZE 3, AWLEN 0, AWBURST INCR, WLAST 1) with WSTRB 0x00FF or
 0xFF00 by ``axi_awaddr[3]``, and the entry in both halves of

@@ -187,7 +187,7 @@ The block keeps no record of pending state.
 
 Every message carries a 4-bit epoch, which its acknowledgment returns. The
 epoch is cleared at power-on (both resets asserted) and advances at the end of
-each core reset. An acknowledgment of another epoch is dropped, so a
+each core reset alone. An acknowledgment of another epoch is dropped, so a
 redistributor that answers after any delay cannot release an entry that was
 allocated after the reset, as long as it answers within 16 core resets. For
 256 cycles after a core reset the block also sends nothing and drops every
