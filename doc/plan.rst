@@ -224,7 +224,12 @@ the test enable on scan_en.
 
 Each reset is asynchronous in assertion and synchronous in release, through
 its_reset_sync. Functional flops use synchronous reset from the synchronized
-signal, because the kit's scan flops have no asynchronous reset. rst_n and
+signal, because the kit's scan flops have no asynchronous reset. The twelve
+flops that drive a ready or valid port (msi_ready, redist_ack_ready,
+redist_msg_valid, axi_rready and axi_bready, the two valid flags of each of
+the AR, AW and W queues, and apb_pready) take the synchronized reset of their
+domain asynchronously instead, so that each of those ports is 0 as soon as
+its reset is asserted and at power-up. They are not scanned. rst_n and
 presetn are bounded by set_max_delay to their synchronizers with the hold
 check removed. Each bound is one period of the reset's own clock, taken from
 the period in the constraints (0.909 ns or 1.111 ns, and 10 ns), so it
@@ -499,8 +504,9 @@ clock arrival to the earliest, and each leaf's flops are walked from one to
 its nearest neighbour, with a synchronizer's stages kept together in order.
 A link within one leaf keeps the pessimism credit of the whole common tree,
 and a link between leaves launches on the later clock, so the hold check of
-a shift link rarely needs a buffer (run causes1). Reset synchronizers are
-not scanned and are held inactive in shift mode by scan_mode.
+a shift link rarely needs a buffer (run causes1). Reset synchronizers and the
+twelve flops with an asynchronous reset (section 6) are not scanned, and
+scan_mode holds their resets released in shift mode.
 
 Two checks of the project's own cover what sign-off does not. ``make
 scan-shift`` shifts a pattern through every chain of the placed (and

@@ -25,13 +25,20 @@ lassign [split [setting CLOCK_TRUNK_LAYERS] -] lowest highest
 set allowed [lrange $routing [lsearch $routing $lowest] [lsearch $routing $highest]]
 set reach   [expr {round([setting TRUNK_PIN_REACH] * $dbu)}]
 
-# Metal off the trunk layers counts as a way into a pin when it lies within
-# the reach of a pin of its own net: the via stack and landing of a tree
-# cell's M1 pin, or of the clock port. Any other piece is a trunk segment
-# off the trunk layers.
-proc gap {a b} {
-    set dx [expr {max(0, [$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
-    set dy [expr {max(0, [$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+# Metal off the trunk layers counts as a way into a pin only when the whole
+# shape lies inside the box of a pin of its own net grown by the reach on
+# every side: the via landings of a tree cell's M1 pin, or of the clock port.
+# A wire that starts at a pin or runs over one but leaves that box is a trunk
+# segment off the trunk layers, whatever its length.
+proc inside {shape pin reach} {
+    return [expr {[$shape xMin] >= [$pin xMin] - $reach && [$shape xMax] <= [$pin xMax] + $reach &&
+                  [$shape yMin] >= [$pin yMin] - $reach && [$shape yMax] <= [$pin yMax] + $reach}]
+}
+
+# Distance by which a shape leaves the nearest grown pin box, for the report.
+proc overhang {shape pin reach} {
+    set dx [expr {max(0, [$pin xMin] - $reach - [$shape xMin], [$shape xMax] - [$pin xMax] - $reach)}]
+    set dy [expr {max(0, [$pin yMin] - $reach - [$shape yMin], [$shape yMax] - [$pin yMax] - $reach)}]
     return [expr {max($dx, $dy)}]
 }
 
@@ -62,14 +69,22 @@ foreach clock {clk pclk} {
                     [dict get $lengths $clock $layer] + $length : $length}]
                 continue
             }
-            set near [tcl::mathfunc::min 1e9 {*}[lmap pin $pins {gap $shape $pin}]]
-            if {$near <= $reach} {
+            set within 0
+            foreach pin $pins {
+                if {[inside $shape $pin $reach]} {
+                    set within 1
+                    break
+                }
+            }
+            if {$within} {
                 dict set access $clock $layer [expr {[dict exists $access $clock $layer] ?
                     [dict get $access $clock $layer] + $length : $length}]
             } else {
-                lappend misses [format "%s: %.3f um on %s at (%.3f %.3f), %.3f um from its pins" \
+                set beyond [tcl::mathfunc::min 1e9 {*}[lmap pin $pins {overhang $shape $pin $reach}]]
+                lappend misses [format "%s: %.3f um on %s from (%.3f %.3f) to (%.3f %.3f), %.3f um beyond the reach of its nearest pin" \
                     [$net getName] $length $layer [expr {double([$shape xMin]) / $dbu}] \
-                    [expr {double([$shape yMin]) / $dbu}] [expr {double($near) / $dbu}]]
+                    [expr {double([$shape yMin]) / $dbu}] [expr {double([$shape xMax]) / $dbu}] \
+                    [expr {double([$shape yMax]) / $dbu}] [expr {double($beyond) / $dbu}]]
             }
         }
     }
@@ -94,7 +109,7 @@ foreach clock {clk pclk} {
     }
 }
 puts $out ""
-puts $out [format "Segments off %s to %s, farther than %s um from a pin of their net: %d" \
+puts $out [format "Segments off %s to %s that leave the %s um reach box of every pin of their net: %d" \
     $lowest $highest [setting TRUNK_PIN_REACH] [llength $misses]]
 foreach miss $misses {
     puts $out "  $miss"

@@ -784,8 +784,8 @@ check-clock: $(HANDOFF_DIR)/$(VIEW_NAME)_SS.spef
 	fi
 
 # ---- clock trunk wire by layer ----------------------------------------------------------
-# Metal below the trunk layers within this reach of a pin of its own net is
-# the way into that pin.
+# Metal below the trunk layers that lies wholly within this reach around one
+# pin of its own net is the way into that pin.
 export TRUNK_PIN_REACH := 0.3
 
 CHECK_TRUNK = CHECK_DEF=$(FINAL_DEF) $(PNR_CMD) $(FLOW_DIR)/check_trunk.tcl
@@ -794,13 +794,28 @@ $(TRUNK_REPORT): $(FINAL_DEF) $(FLOW_DIR)/check_trunk.tcl $(FLOW_DIR)/clock_tree
 	TRUNK_REPORT=$@.new $(CHECK_TRUNK)
 	mv $@.new $@
 
+# The check must refuse M5 wire against trunk layers M6 to M7, and a copy
+# of the layout with a 20 um M4 wire that starts at a tree buffer's pin.
+TRUNK_BAD_DEF := $(PNR_DIR)/trunk_bad.def
+
+$(TRUNK_BAD_DEF): $(FINAL_DEF) $(FLOW_DIR)/trunk_bad.tcl $(FLOW_DIR)/clock_tree.tcl
+	CHECK_DEF=$(FINAL_DEF) TRUNK_BAD_DEF=$@.new $(PNR_CMD) -log $(PNR_DIR)/trunk_bad.log $(FLOW_DIR)/trunk_bad.tcl
+	mv $@.new $@
+
 .PHONY: check-trunk
-check-trunk: $(TRUNK_REPORT)
+check-trunk: $(TRUNK_REPORT) $(TRUNK_BAD_DEF)
 	@if CLOCK_TRUNK_LAYERS=M6-M7 TRUNK_REPORT=$(PNR_DIR)/check_trunk_m6.txt $(CHECK_TRUNK) \
 	    > $(PNR_DIR)/check_trunk_m6.log 2>&1; then \
 	    echo "check_trunk passed M5 wire against trunk layers M6 to M7"; exit 1; \
 	else \
 	    tail -1 $(PNR_DIR)/check_trunk_m6.log; echo "check_trunk refused M5 wire against trunk layers M6 to M7, as it must"; \
+	fi
+	@if CHECK_DEF=$(TRUNK_BAD_DEF) TRUNK_REPORT=$(PNR_DIR)/check_trunk_bad.txt $(PNR_CMD) $(FLOW_DIR)/check_trunk.tcl \
+	    > $(PNR_DIR)/check_trunk_bad.log 2>&1; then \
+	    echo "check_trunk passed a 20 um M4 wire that starts at a pin"; exit 1; \
+	else \
+	    grep -m1 'trunk_bad' $(PNR_DIR)/trunk_bad.log; grep -m1 ' 20\.[0-9]* um on M4 ' $(PNR_DIR)/check_trunk_bad.txt; \
+	    tail -1 $(PNR_DIR)/check_trunk_bad.log; echo "check_trunk refused a 20 um M4 wire that starts at a pin, as it must"; \
 	fi
 
 # ---- threshold mix, aging derate, utilization, cell count -------------------------------
