@@ -254,9 +254,10 @@ proc is_spare {inst} {
 # one scan flip-flop after another, to the scan output of the same index.
 # The chains count as expected, each stays on one clock, every scan
 # flip-flop but the spares is on a chain, and a synchronizer's stages follow
-# each other.
+# each other. The kit's inverters are INV and CKINVDC cells, and timing
+# repair may use either on a scan link.
 proc repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # Scan inputs and scan outputs reached from a net.

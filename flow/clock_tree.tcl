@@ -5,7 +5,7 @@
 # Buffers, inverters and clock gates pass the clock on; any other cell on a
 # clock net is a sink (a register or a macro clock pin).
 proc clock_passes {inst} {
-    return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
 }
 
 proc clock_output {inst} {

@@ -141,7 +141,7 @@ proc scan_source {net} {
         if {![repeater $inst]} {
             return [list cell "[$inst getName] ($master)" $inversions]
         }
-        if {[string match INV* $master]} {
+        if {[regexp {^(INV|CKINV)} $master]} {
             incr inversions
         }
         set net [[$inst findITerm A] getNet]

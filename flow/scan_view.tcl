@@ -13,7 +13,7 @@ flow_fail "scan chains"
 # The scan flip-flops and scan outputs that a net reaches through buffers and
 # inverters, each with the parity of the inverters on the way.
 proc inverting {inst} {
-    return [string match INV* [[$inst getMaster] getName]]
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc shift_step {net} {
