@@ -117,7 +117,9 @@ if {[llength $caches] != 6} {
 }
 lassign $caches dc_way0 dc_way1 tc_way0 tc_way1 tc_way2 tc_way3
 lassign [size_of $dc_way0] cache_width cache_height
-set gap     [expr {$keep_out + 2 * $halo_y}]
+# The gap between the stack and the row is at least a keep-out and both
+# halos; below M6 it carries every wire from the channel to the east.
+set gap     [expr {max($keep_out + 2 * $halo_y, [setting CACHE_STACK_GAP])}]
 set row_y   [expr {$core_uy - $cache_height}]
 set stack_y [on_track [expr {$row_y - $gap - $cache_height}]]
 

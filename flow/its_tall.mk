@@ -25,9 +25,13 @@ export COMMAND_X        := 36
 export REPLAY_X         := 14.256
 export REPLAY_Y         := 30
 export CACHE_BACK_STRIP := 3
+# Gap between the stack and the row, wider than a keep-out and both halos
+# (15.12 um), since below M6 it carries every wire from the channel to the
+# east (plan section 19).
+export CACHE_STACK_GAP  := 20.52
 export PIN_ORDER        := $(FLOW_DIR)/its_tall.pins
 STAGE_SCRIPT_floorplan  := $(FLOW_DIR)/floorplan_tall.tcl
-FLOORPLAN_SETTINGS      := COMMAND_X REPLAY_X REPLAY_Y CACHE_BACK_STRIP
+FLOORPLAN_SETTINGS      := COMMAND_X REPLAY_X REPLAY_Y CACHE_BACK_STRIP CACHE_STACK_GAP
 
 # ---- power grid ------------------------------------------------------------------
 # The supply pins are the vertical M9 straps. At 7.2 um the 118 um wide die
