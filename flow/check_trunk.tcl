@@ -27,13 +27,9 @@ set reach   [expr {round([setting TRUNK_PIN_REACH] * $dbu)}]
 
 # Metal off the trunk layers counts as a way into a pin only when the whole
 # shape lies inside the box of a pin of its own net grown by the reach on
-# every side: the via landings of a tree cell's M1 pin, or of the clock port.
-# A wire that starts at a pin or runs over one but leaves that box is a trunk
-# segment off the trunk layers, whatever its length.
-proc inside {shape pin reach} {
-    return [expr {[$shape xMin] >= [$pin xMin] - $reach && [$shape xMax] <= [$pin xMax] + $reach &&
-                  [$shape yMin] >= [$pin yMin] - $reach && [$shape yMax] <= [$pin yMax] + $reach}]
-}
+# every side (within_reach in clock_tree.tcl). A wire that starts at a pin
+# or runs over one but leaves that box is a trunk segment off the trunk
+# layers, whatever its length.
 
 # Distance by which a shape leaves the nearest grown pin box, for the report.
 proc overhang {shape pin reach} {
@@ -56,9 +52,7 @@ foreach clock {clk pclk} {
             lappend misses "[$net getName] has no wires"
             continue
         }
-        set pins {}
-        foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
-        foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+        set pins [trunk_pin_boxes $net]
         $shapes begin $wire
         while {[$shapes next $shape]} {
             if {[$shape isVia]} continue
@@ -69,14 +63,7 @@ foreach clock {clk pclk} {
                     [dict get $lengths $clock $layer] + $length : $length}]
                 continue
             }
-            set within 0
-            foreach pin $pins {
-                if {[inside $shape $pin $reach]} {
-                    set within 1
-                    break
-                }
-            }
-            if {$within} {
+            if {[within_reach $shape $pins $reach]} {
                 dict set access $clock $layer [expr {[dict exists $access $clock $layer] ?
                     [dict get $access $clock $layer] + $length : $length}]
             } else {

@@ -58,3 +58,49 @@ proc clock_tree_nets {port} {
     }
     return [list trunk $trunk leaf $leaf sinks $sinks]
 }
+
+# ---- metal below the trunk layers ------------------------------------------------
+# A shape of a trunk net below the trunk layers is the way into a pin only
+# when it lies wholly inside the box of one pin of its net grown by the reach
+# (in database units) on every side: the via landings of a tree cell's M1 pin,
+# or of the clock port. Any other such shape is trunk wire off the trunk layers.
+proc trunk_pin_boxes {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+    return $pins
+}
+
+proc within_reach {shape pins reach} {
+    foreach pin $pins {
+        if {[$shape xMin] >= [$pin xMin] - $reach && [$shape xMax] <= [$pin xMax] + $reach &&
+            [$shape yMin] >= [$pin yMin] - $reach && [$shape yMax] <= [$pin yMax] + $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The trunk nets of both clocks with wire shapes below the trunk layers that
+# leave the reach of every pin of their net.
+proc trunk_nets_off_layers {allowed reach} {
+    set found {}
+    set shape  [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach clock {clk pclk} {
+        foreach net [dict get [clock_tree_nets $clock] trunk] {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            set pins [trunk_pin_boxes $net]
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] in $allowed} continue
+                if {![within_reach $shape $pins $reach]} {
+                    lappend found $net
+                    break
+                }
+            }
+        }
+    }
+    return $found
+}

@@ -100,6 +100,31 @@ if {$edits} {
         -bottom_routing_layer $bottom -top_routing_layer $top
 }
 
+# ---- clock trunk below the trunk layers ---------------------------------------
+# A trunk net between two tree cells placed close together can be routed as
+# a short jumper below the trunk layers, beyond the reach of either pin.
+# Each such net is routed again with the trunk layers as its only wire
+# layers; the lower layers then carry only the via landings at its pins.
+lassign [split [setting CLOCK_TRUNK_LAYERS] -] trunk_bottom trunk_top
+set routing_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set trunk_layers [lrange $routing_layers [lsearch $routing_layers $trunk_bottom] [lsearch $routing_layers $trunk_top]]
+set reach [expr {round([setting TRUNK_PIN_REACH] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set low_trunks [trunk_nets_off_layers $trunk_layers $reach]
+puts "eco: [llength $low_trunks] trunk nets with wire below $trunk_bottom[expr {[llength $low_trunks] ? ": [lmap net $low_trunks {$net getName}]" : ""}]"
+if {[llength $low_trunks]} {
+    global_route -start_incremental
+    foreach net $low_trunks {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_trunk_drc_last.rpt -verbose 1 \
+        -bottom_routing_layer $trunk_bottom -top_routing_layer $trunk_top
+    set left [trunk_nets_off_layers $trunk_layers $reach]
+    if {[llength $left]} {
+        flow_miss "[llength $left] trunk nets still have wire below $trunk_bottom: [lmap net $left {$net getName}]"
+    }
+}
+
 # ---- supply of the new cells -------------------------------------------------
 global_connect
 check_supply

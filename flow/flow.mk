@@ -342,7 +342,7 @@ route: $(call stage_db,route)
 
 # ---- ECO on the routed design ----------------------------------------------------
 
-$(eval $(call stage_rule,eco,$(call stage_db,route),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS ROUTE_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+$(eval $(call stage_rule,eco,$(call stage_db,route),$(LATE_TCL),FAST_LIBS SIGNAL_LAYERS ROUTE_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN CLOCK_TRUNK_LAYERS TRUNK_PIN_REACH))
 
 .PHONY: eco
 eco: $(call stage_db,eco)
@@ -784,10 +784,6 @@ check-clock: $(HANDOFF_DIR)/$(VIEW_NAME)_SS.spef
 	fi
 
 # ---- clock trunk wire by layer ----------------------------------------------------------
-# Metal below the trunk layers that lies wholly within this reach around one
-# pin of its own net is the way into that pin.
-export TRUNK_PIN_REACH := 0.3
-
 CHECK_TRUNK = CHECK_DEF=$(FINAL_DEF) $(PNR_CMD) $(FLOW_DIR)/check_trunk.tcl
 
 $(TRUNK_REPORT): $(FINAL_DEF) $(FLOW_DIR)/check_trunk.tcl $(FLOW_DIR)/clock_tree.tcl | $(HANDOFF_DIR)

@@ -72,6 +72,10 @@ export SETUP_MARGIN      := 150
 # Margins by stage are derived in the plan, section 7.4, and the earlier
 # clock of the two write-heavy macros in section 7.3.
 export CLOCK_TRUNK_LAYERS  := M5-M7
+# Metal below the trunk layers that lies wholly within this reach around one
+# pin of its own net is the way into that pin; the ECO stage routes again any
+# trunk net with other wire there, and the trunk check refuses it.
+export TRUNK_PIN_REACH     := 0.3
 export CTS_MAX_SKEW        := 60
 export CTS_SETUP_MARGIN    := 150
 export CTS_HOLD_MARGIN     := 8
