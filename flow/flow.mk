@@ -949,7 +949,7 @@ signoff:
 	rm -rf $(CLEAN_DIR)
 	git clone -q . $(CLEAN_DIR)
 	status=0; \
-	$(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) signoff-here || status=1; \
+	$(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) signoff-here || status=1; \
 	if [ -n "$(ECO_CHANGES)" ]; then \
 	    $(MAKE) -C $(CLEAN_DIR) BUILD=build SIGNOFF_RECORD=$(SIGNOFF_RECORD) eco-signoff-here || status=1; \
 	fi; \
@@ -958,18 +958,18 @@ signoff:
 
 # The main outline is signed off at both grades and the tall outline at
 # 900 MHz, one configuration after the other, and the project's checks of
-# both outlines run whatever the sign-off command finds. Only the tall
-# outline writes its figures to the record; the main outline's runs are
-# compared with theirs.
+# both outlines run whatever the sign-off command finds. SIGNOFF_RECORD
+# and SIGNOFF_RELEASE=--release reach every configuration.
+SIGNOFF_RELEASE ?=
 OWN_CHECKS      := check-floorplan check-spares-routed checks scan-shift-routed equivalence-routed hold-buffers
 OWN_CHECKS_MAIN := $(OWN_CHECKS) reset-x handoff-check
 OWN_CHECKS_TALL := $(OWN_CHECKS) reset-x-routed
 
 signoff-here: handoff
 	status=0; \
-	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/its || status=1; \
-	$(SIGNOFF) run signoff/its_900.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/its_900 || status=1; \
-	$(SIGNOFF) run signoff/its_tall.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/its_tall || status=1; \
+	$(SIGNOFF) run signoff/its.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/its || status=1; \
+	$(SIGNOFF) run signoff/its_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/its_900 || status=1; \
+	$(SIGNOFF) run signoff/its_tall.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/its_tall || status=1; \
 	$(MAKE) -k $(OWN_CHECKS_MAIN) || status=1; \
 	$(MAKE) -k LAYOUT=its_tall $(OWN_CHECKS_TALL) || status=1; \
 	exit $$status
