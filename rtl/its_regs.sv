@@ -385,8 +385,13 @@ module its_regs #(
     // The pclk side takes the held response up to one pclk period after the
     // acknowledge, and a core reset may fall in that time, so the held
     // response changes only at the edge that serves a request, in reset too.
+    // The first two edges of a simulation are left out: a clock gate's start
+    // state can pass the first, and before them $past holds no sample
+    // ($past(1'b1, 2) reads 0 there in the bench's simulator, and X starts
+    // are left out by $isunknown).
     assert property (@(posedge clk) disable iff (scan_en)
-        !$isunknown($past({resp_rdata_q, resp_error_q})) && $changed({resp_rdata_q, resp_error_q}) |-> $past(serve))
+        $past(1'b1, 2) && !$isunknown($past({resp_rdata_q, resp_error_q})) && $changed({resp_rdata_q, resp_error_q})
+        |-> $past(serve))
         else $error("held response changed in a cycle that served no request");
 
     assert property (@(posedge clk) disable iff (!rst_n)
