@@ -26,6 +26,10 @@ OWN_MUTANTS := parity_ignored:its_msi_in:errors \
                request_dropped_early:its_apb_if:errors:ones:noassert \
                fill_under_quiesce:its_xlate:commands:ones:noassert
 
+# The benches of the mutants are compiled without optimization: a build
+# takes a quarter of the time at -O1 (31 against 129 s with 4 threads) and
+# a run five times as long (5 against 1 s), far inside the time-out, and CI
+# runs them beside sign-off's own mutant check.
 MUTANT_DIR     := $(BUILD)/mutants
 MUTANT_THREADS ?= 4
 MUTANT_TIMEOUT ?= 120
@@ -47,7 +51,7 @@ $(MUTANT_DIR)/$(call mutant_name,$(1)).caught: tests/mutants/$(call mutant_name,
 	    echo "mutant $(call mutant_name,$(1)): the fault no longer applies to rtl/$(call mutant_unit,$(1)).sv"; exit 1; fi
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-	    --top-module its_tb -j $(MUTANT_THREADS) --Mdir $(MUTANT_DIR)/$(call mutant_name,$(1))/obj -o bench -CFLAGS -O1 \
+	    --top-module its_tb -j $(MUTANT_THREADS) --Mdir $(MUTANT_DIR)/$(call mutant_name,$(1))/obj -o bench -CFLAGS -O0 \
 	    $(subst rtl/$(call mutant_unit,$(1)).sv,$(MUTANT_DIR)/$(call mutant_name,$(1))/$(call mutant_unit,$(1)).sv,$(BENCH_RTL)) \
 	    $(wildcard models/*.sv) $(BENCH_FILES) > $(MUTANT_DIR)/$(call mutant_name,$(1))/build.log 2>&1 \
 	    || { echo "mutant $(call mutant_name,$(1)): bench build failed"; exit 1; }
