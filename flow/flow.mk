@@ -959,7 +959,9 @@ signoff:
 # The main outline is signed off at both grades and the tall outline at
 # 900 MHz, one configuration after the other, and the project's checks of
 # both outlines run whatever the sign-off command finds. SIGNOFF_RECORD
-# and SIGNOFF_RELEASE=--release reach every configuration.
+# and SIGNOFF_RELEASE=--release reach every configuration. Sign-off refuses
+# the two together, so a release records its figures in one run, commits
+# them, and runs its release bars in a second.
 SIGNOFF_RELEASE ?=
 OWN_CHECKS      := check-floorplan check-spares-routed checks scan-shift-routed equivalence-routed hold-buffers
 OWN_CHECKS_MAIN := $(OWN_CHECKS) reset-x handoff-check
