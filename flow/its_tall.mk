@@ -39,11 +39,11 @@ FLOORPLAN_SETTINGS      := COMMAND_X REPLAY_X REPLAY_Y CACHE_BACK_STRIP CACHE_ST
 export PDN_M9_PITCH := 7.2
 
 # ---- spare cells -----------------------------------------------------------------
-# Reach from the outline's own slack by the sum of plan section 13.3: 224 ps
-# of setup slack on the routed layout leaves 68 um each way, in the core and
+# Reach from the outline's own slack by the sum of plan section 13.3: 180 ps
+# of setup slack on the routed layout leaves 50 um each way, in the core and
 # at the macro row.
-export SPARE_BOUND         := 68
-export SPARE_CHANNEL_BOUND := 68
+export SPARE_BOUND         := 50
+export SPARE_CHANNEL_BOUND := 50
 
 # ---- speed grades ------------------------------------------------------------------
 GRADES      := 900
