@@ -12,8 +12,10 @@ covers it. Findings R1 to R12 come from the first review, C1 to C5 from a second
 reading of the plan, and M rows from the Murphi models. Findings S1 to S4 come
 from the review of the 1.1 GHz speed grade (section 3), V1 to V10 from
 the review of the plan as changed for it (section 4), T1 to T5 from the
-review of the sign-off of one layout at both grades (section 5), and U1 to
-U5 from the review of the tall derivative (section 6).
+review of the sign-off of one layout at both grades (section 5), U1 to
+U5 from the review of the tall derivative (section 6), and W1 to W7 from
+the review of the port resets, the held APB response and the trunk check
+(section 7).
 
 2 Findings
 ==========
@@ -240,10 +242,10 @@ U2    major    Synthesis records its constraints in its       The derivative has
                longer release 2.1's bytes                     stages read the 900 MHz constraints
 U3    minor    The lock fails on main until the project holds The locked its_tall.limits.toml was          signoff lock; make signoff
                a copy of the new limits. runs/signoff.csv has committed first, on its own (435b924). The   SIGNOFF_RECORD=--record, whose
-               no its_tall rows, so a plain make signoff      release run records its_tall alone and       signoff-here passes --record only to
-               fails its record check, and a --record run of  compares its and its_900 with release 2.1's  its_tall
-               every configuration would rewrite its and      records without rewriting them
-               its_900 and hide any drift of the main layout
+               no its_tall rows, so a plain make signoff      release run records its_tall alone and       signoff-here passed --record only to
+               fails its record check, and a --record run of  compares its and its_900 with release 2.1's  its_tall until the RTL repair of
+               every configuration would rewrite its and      records without rewriting them               section 7 moved the main layout's
+               its_900 and hide any drift of the main layout                                               figures; it now reaches all three
 U4    minor    The grade list, the built grade and the SDC    The grade list, SDCs and limits file are set make LAYOUT=its_tall handoff-check, with
                read-back were fixed to the main layout's      per layout (flow/its_tall.mk: 900 MHz only,  its refusal of the main layout's 1.1 GHz
                grades (1.1 GHz and 900 MHz, built at 1.1      its_tall.limits.toml). The derivative's SDCs functional SDC given as
@@ -259,3 +261,50 @@ U5    minor    The last clean-clone CI run took 19 minutes 31 CI places the main
                                                               shows room. CI times its function and layout
                                                               halves separately
 ===== ======== ============================================== ============================================ ==========================================
+
+7 Review of the port resets, the held response and the trunk check
+===================================================================
+
+The reset behaviour at the ports, the APB crossing across a core reset and
+the project's clock-trunk check were reviewed against the specification
+(sections 3.2 and 8.3) and the requirements. Each finding was shown with a
+failing case before the change, and the design, the flow or the check was
+changed.
+
+===== ======== ============================================== ============================================ ==========================================
+ID    Severity Failing case                                   Fix, or the reason for none                  Covered by
+===== ======== ============================================== ============================================ ==========================================
+W1    major    Ready and valid outputs stay 1 from the fall   The twelve flops behind msi_ready,           bench runs core_reset (readies and valids
+               of a reset until the next clock edge, and      redist_ack_ready, redist_msg_valid,          0.01 ns after rst_n falls between edges)
+               hold their power-up value until the first      axi_rready, axi_bready, the AR, AW and W     and apb_reset (PREADY after presetn falls
+               edge: their flops took the synchronized reset  valid flags and apb_pready take their        in a cycle with PREADY at 1); both failed
+               synchronously, so a transfer could be taken or domain's synchronized reset asynchronously   before the change (cycle 4218 and cycle
+               offered while the logic behind it was in reset                                              6767, run pre1)
+W2    major    A core reset in the last pclk cycle of a read  The held response has a clock gate of its    RTL assertion in its_regs (the held
+               reloads the held response (data 0, error 1)    own, enabled only by the serve of a          response changes only in a cycle that
+               through the access gate, whose enable held     request, so it never changes in reset        served a request), run by every bench
+               !rst_n, while the pclk side takes it, so                                                    run; it failed before the change, at
+               apb_prdata and apb_pslverr can tear or go                                                   power-up in every run and in core_reset
+               metastable                                                                                  at 3,840 ns with power-up left out (run
+                                                                                                           pre1)
+W3    major    The trunk check took any metal below M5 that   Metal below M5 counts as pin access only     make check-trunk on both layouts, with
+               touched a pin of its net as pin access, so a   when the whole shape lies inside the 0.3 um  its refusal of a copy that has 20 um of
+               long M4 or M2 run that leaves a tree buffer's  reach box around one pin of its net          M4 from a tree buffer's input pin
+               pin or crosses a sink passed
+W4    minor    With that rule the tall layout has one trunk   The ECO stage routes every trunk net with    the ECO stage, which fails if such a net
+               net with wire below M5: a 0.41 um M3 jumper    wire below M5 outside its pins' reach again  is left; make check-trunk
+               from a clock gate to the buffer in the next    with M5 to M7 as its only wire layers
+               row, 0.087 um beyond the reach of either pin
+W5    minor    Timing repair put a CKINVDCx20 on a scan link, The netlist walks take CKINVDC cells as      the chain rules of the scan view (make
+               and the chain rules, the scan view and its     inverters, as the clock-tree walk does       handoff) and make scan-shift-routed on
+               read-back, which knew INV and BUF cells only,                                               both layouts
+               saw chain 0 stop after 466 flip-flops
+W6    minor    On the new netlist the tall layout overflowed  The stack stands 20.52 um below the row;     the global-route stage, which stops on
+               42 times at global route in the 15.12 um gap   below M6 that gap carries every wire from    any overflow (runs t8 to t11)
+               between the stack and the row                  the channel to the east
+W7    minor    The twelve flops with an asynchronous reset    None: the kit's scan flops have no           listed as open in the README; make
+               are on no scan chain, so their D and Q logic   asynchronous reset, and a scan flop with a   scan-shift-routed checks the 16 chains
+               is tested only through the functional paths    gate on its output would drive the port from only
+                                                              logic, not from a register
+===== ======== ============================================== ============================================ ==========================================
+

@@ -187,6 +187,13 @@ therefore keep the bound from the functional constraints of its grade,
 which is 0.909 ns for rst_n in ``its_func_1100.sdc`` and 1.111 ns in
 ``its_func_900.sdc``.
 
+The ready and valid outputs (msi_ready, redist_ack_ready, redist_msg_valid,
+axi_rready, axi_bready, axi_arvalid, axi_awvalid, axi_wvalid, and apb_pready
+on pclk) are 0 as soon as their reset is asserted, and from power-up while
+the resets are held: each is driven by a flop that takes the synchronized
+reset of its domain asynchronously. That fall is not a clocked path, and the
+timing views and constraints carry no arc for it.
+
 rst_n also resets the AXI4 manager, so the subordinate must reset its channel
 state with it. For 256 cycles after a core reset ends, msi_ready stays low,
 no message is sent and acknowledgments are accepted and dropped. The
@@ -201,7 +208,9 @@ Scan uses 16 chains of the kit's scan flops, shifted at 100 MHz with
 scan_en and scan_mode both at 1 (``its_shift_1100.sdc`` or
 ``its_shift_900.sdc``, which hold the same constraints). Chains 0 to 14 are on
 clk and chain 15 on pclk. Chain i runs from scan_in[i] to scan_out[i]. In
-functional mode scan_en and scan_mode must be held at 0.
+functional mode scan_en and scan_mode must be held at 0. The six reset
+synchronizer flops and the twelve flops with an asynchronous reset behind
+the ready and valid outputs (section 6) are on no chain.
 
 Since release 1.1 each chain holds the flops of a few clock gates and runs
 through them leaf buffer by leaf buffer, from the latest clock to the

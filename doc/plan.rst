@@ -1427,7 +1427,7 @@ them to its grade's locked periods.
 
 A second die, the telecom part, places one ITS in a tall slot on the west
 side of its core array. The derivative ``its_tall`` is a second layout of
-the main layout's synthesized netlist (28,208 cells, synthesized at
+the main layout's synthesized netlist (28,466 cells, synthesized at
 0.909 ns) with its own outline, pin edges and floorplan. It ships only in
 the 900 MHz long-life grade, so its layout stages and its sign-off time clk
 at 1.111 ns at SS with the aging derate and every other limit of that grade.
@@ -1439,14 +1439,15 @@ the pin order, the floorplan script and the grade, and it is built into
 ``build/its_tall/``. The main layout and its two grades do not change.
 
 The floorplan below is that of run t7, the last of seven floorplans taken
-through global route (runs/tall.rst).
+through global route (runs/tall.rst), with the stack of ways 2 and 3 and the
+table lowered by 5.4 um in run t10 (runs/repair1.rst).
 
 19.1 Outline
 ------------
 
 The outline is sized as in section 8.1, with the long edges west and east,
-from the netlist's cell area at the floorplan (4,227.384 um2) and the
-macros (6,188.756 um2) at 53% utilization:
+from the netlist's cell area at the floorplan when it was drawn (4,227.384
+um2) and the macros (6,188.756 um2) at 53% utilization:
 
     core area = (4,227.384 + 6,188.756) / 0.53 = 19,653 um2
     width = sqrt(19,653 / 1.5) = 114.5 um, height = 1.5 x width = 171.7 um
@@ -1463,7 +1464,8 @@ die             118.044 x 177.12      20,908      1.5005
 core            113.724 x 172.8       19,652      1.5195
 =============== ===================== =========== ==================
 
-Cells and macros fill 53.00% of the core. The locked limits hold the
+Cells and macros fill 53.15% of the core with the present netlist's
+4,255.508 um2 of cells. The locked limits hold the
 outline by two goals, die area at most 20,915 um2 and die height over width
 between 1.49 and 1.51. The main layout's die (177.12 x 118.08 um, 20,914
 um2) meets the first and fails the second with 0.667. The floorplan stage
@@ -1481,7 +1483,7 @@ one empty slot between interfaces. clk and rst_n stand at the centre of the
 west edge (87.564 and 89.580 um from the south die edge), 2 um apart. Pins
 on the west and east edges are on M4 and those on the south and north edges
 on M5. The table below gives each edge, from the floorplan script and the
-pins of run t7, with the main outline's south edge for comparison.
+pins of run t10, with the main outline's south edge for comparison.
 
 ============= =============================== ====== ========== ====== ==========
 Edge          Interfaces, in order            Layer  Free span  Ports  Pins per
@@ -1504,7 +1506,7 @@ read channels take the south half at 2.48 per um, and the 261 ports of the
 MSI requests and the AXI4 write channels the north half at 3.17 per um, one
 pin every 0.31 um, or every sixth or seventh M4 track of 48 nm. The east
 edge loses the stretches of u_coll_table and u_tc_way1, which leaves 2.16 to
-73.84 um and 119.84 to 130.96 um from the south die edge. The south edge
+68.42 um and 114.42 to 130.96 um from the south die edge. The south edge
 loses that of u_cmd_buf, which leaves 2.16 to 36.18 um and 73.43 to 115.88
 um from the west die edge. The north edge keeps 16.3 um west of the cache
 row and 10.3 um at each of its two pin channels. On the main outline the
@@ -1528,7 +1530,7 @@ the 113.7 um core, and columns of ways across the core overflowed on M6
 little traffic crosses them, and the band under them stays open on every
 layer.
 
-The table below gives the regions of run t7. The logic in each is where the
+The table below gives the regions of run t10. The logic in each is where the
 placer put the unit's registers, since no region is fenced.
 
 ======================= ============================================================================
@@ -1539,16 +1541,16 @@ north edge              the cache row, tops flush with the north edge and flush 
                         u_tc_way0 (MY) back to back with u_dc_way1, and u_tc_way1 (R0) facing
                         u_tc_way0 across a second channel; west of it 18.3 um of rows with the
                         device cache's valid flops
-under the device pair   u_tc_way2 (MY) and u_tc_way3 (R0), a keep-out and both halos below the row
-                        (15.08 um, on the M4 track 15.12 um), continuing the device pair's channel
+under the device pair   u_tc_way2 (MY) and u_tc_way3 (R0), 20.52 um below the row (on the M4 track
+                        20.544 um), continuing the device pair's channel
 east edge, under        u_coll_table (R0, pins west), flush with the east edge, level with ways 2
 u_tc_way1               and 3
 band under the row,     S1 and S2 registers, the translation cache's valid and replacement flops;
-column east of the      the band is 15.12 um tall and the column between u_tc_way3 and
+column east of the      the band is 20.54 um tall and the column between u_tc_way3 and
 stack                   u_coll_table 39.3 um wide
 pin channels            logic and spare cells, almost no registers (soft blockages)
 west edge               AXI manager along the pins, MSI input at the centre beside clk and rst_n
-centre                  the 26.9 um between u_cmd_buf and the stack: S0 and the replay head, S3,
+centre                  the 21.5 um between u_cmd_buf and the stack: S0 and the replay head, S3,
                         the collection valid flops, executor, walker and the core reset
                         synchronizer in the west half, tracker and redistributor port in the east
 south-west              u_cmd_buf (R0, pins west), flush with the south edge 36 um from the core's
@@ -1569,18 +1571,20 @@ pins, so that the AXI read data reaches its pins and the units east of it
 without crossing it (run t4), and flush with the south edge, since a
 command buffer lifted off the edge with the replay buffer on top made a
 58 um tall block in front of the west pins (run t5). Ways 2 and 3 and the
-table stand a keep-out below the row, not against it, because macros that
-abut at a north or south edge leave their M4 pins too close for the router
-(run t6).
+table stand below the row, not against it, because macros that abut at a
+north or south edge leave their M4 pins too close for the router (run t6),
+and 20.52 um below it rather than a keep-out and both halos (15.12 um),
+because below M6 that gap carries every wire from the channel to the east,
+and at 15.12 um it overflowed at the channel's mouths (runs t8 to t11).
 
-The picture below shows the placed registers of run t7 by unit (``make
+The picture below shows the placed registers of run t10 by unit (``make
 picture-units LAYOUT=its_tall``), with the macros in grey and the other
 cells faint.
 
 .. figure:: figures/its_tall_units.png
    :width: 60%
 
-   Placed registers of the tall derivative by unit, run t7.
+   Placed registers of the tall derivative by unit, run t10.
 
 The colours of the picture's key are those below, from the top, with the
 number of registers of each unit.
@@ -1591,7 +1595,7 @@ Unit                Colour    Registers
 u_xlate             blue      2,879
 u_tracker           orange    2,456
 u_axi_mgr           green     483
-u_regs              red       327
+u_regs              red       328
 u_cmd_fetch         purple    326
 u_cmd_exec          brown     220
 u_table_walk        pink      193
@@ -1599,7 +1603,7 @@ u_redist_port       olive     146
 u_apb_if            cyan      93
 u_msi_in            black     78
 reset synchronizers yellow    6
-spare cells         white     893
+spare cells         white     931
 =================== ========= ==========
 
 19.4 Clock
@@ -1676,10 +1680,10 @@ the core: 7 columns and 9 rows at 16.25 x 19.2 um. Sites are kept clear of
 the macros by 2 um, of the core edge by 4 um, and of the trunk channel,
 which runs 40 um east from the west-centre clk pin and is 10 um wide
 (the spare stage takes its direction from the pin's edge). Of the
-63 sites, 47 get a cluster, which is 846 spares and 47 tie cells, against
+63 sites, 49 get a cluster, which is 882 spares and 49 tie cells, against
 51 clusters in the main layout.
 
-The table below gives the spare check of run t7's routed layout at the
+The table below gives the spare check of run t10's routed layout at the
 main layout's bounds of 42 and 43 um. The macro row is every cell above the
 bottom of the north row (132.96 um), which in the derivative includes the
 rows west of the row and both channels.
@@ -1688,23 +1692,24 @@ rows west of the row and both channels.
 Cells                            Largest      One fix      Two fixes
                                  distance
 ================================ ============ ============ ============
-core, 31,348 cells               22.3 um      98.9%        98.8%
-macro row, 2,474 cells           20.5 um      78.1%        76.5%
-registers of the executor,       not          100%         100%
+core, 31,826 cells               22.4 um      98.9%        98.9%
+macro row, 2,469 cells           19.3 um      76.0%        74.4%
+registers of the executor,       not          99.7%        99.7%
 walker, tracker and register     reported
-file, 3,196 cells
+file, 3,197 cells
 ================================ ============ ============ ============
 
 The derivative keeps more slack at 1.111 ns than the main layout at 0.909
-ns. The worst setup slack of its extracted layout in the flow is 224.4 ps
-(run t7), for which the sum of section 13.3 allows 68 um, in the core and
-at the macro row alike. The spare check of the derivative holds that bound
-(flow/its_tall.mk). At 68 um every cell of both groups, and every register
-of the four control units, has the spares of two fixes within reach (run
-t7 with the 7.2 um M9 grid). The table above gives the shares at the main
-layout's bounds of 42 and 43 um, where 1.2% of the core's cells and 23.5%
-of the macro row's, all outside the control units, lack the spares of a
-second fix.
+ns. The worst setup slack of its extracted layout in the flow is 180.4 ps
+(run t10), for which the sum of section 13.3 allows 50 um
+(1.84 d + 0.005 d^2 <= 105 ps), in the core and at the macro row alike.
+The spare check of the derivative holds that bound (flow/its_tall.mk). At
+50 um every register of the four control units, 99.9% of the core's cells
+and 97.4% of the macro row's have the spares of two fixes within reach (run
+spares50 on run t10). The table above gives the shares at the main layout's
+bounds of 42 and 43 um, where 1.1% of the core's cells, 25.6% of the macro
+row's and 0.3% of the control units' registers lack the spares of a second
+fix.
 
 19.7 Budgets and margins
 ------------------------
