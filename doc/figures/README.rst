@@ -7,7 +7,7 @@ Pictures
 ========
 
 Each picture here is drawn by a make target from a DEF of the flow, as the
-table below gives. its_routed_small.png is the one exception.
+table below gives. The two small routed pictures are the exceptions.
 
 ==================== =================== ==============================================
 Picture              Drawn by            Shows
@@ -24,6 +24,8 @@ its_tall_placed.png  make picture        the tall derivative's placed design
                      LAYOUT=its_tall
 its_tall_units.png   make picture-units  the tall derivative's placed registers, coloured
                      LAYOUT=its_tall     by unit (plan section 19)
+its_tall_routed_     see below           the tall derivative's routed design at 600
+small.png                                pixels wide
 ==================== =================== ==============================================
 
 its_routed_small.png is its_routed.png scaled down to 800 pixels wide and
@@ -35,3 +37,11 @@ reduced to 256 colours with ImageMagick 7.1.1, to keep it under 300 KB:
 
 Run the command again whenever ``make picture-routed`` redraws
 its_routed.png.
+
+its_tall_routed_small.png is drawn the same way from the tall derivative's
+routed picture, which is not kept:
+
+.. code-block:: text
+
+   make picture-routed LAYOUT=its_tall ROUTED_PICTURE=build/its_tall_routed.png
+   magick build/its_tall_routed.png -resize 600x -strip -colors 256 PNG8:doc/figures/its_tall_routed_small.png
