@@ -5,7 +5,12 @@
 # Each file must equal its counterpart after the first line, which names
 # the writer, or differ only in numbers by at most the tolerance. The
 # minimum period of a view is the period less the worst slack, so it picks
-# up rounding of the order of 0.0001 ps from the period of the grade.
+# up rounding of the order of 0.0001 ps from the period of the grade. The
+# writer rounds each number to its printed digits, so a value that lies on
+# a rounding edge can come out one unit apart in its last digit in the two
+# sessions: two decimals printed with the same number of digits that differ
+# by exactly one unit there count as a rounding step and are listed one by
+# one; any other difference over the tolerance is a miss.
 
 import filecmp
 import re
@@ -16,6 +21,20 @@ if len(sys.argv) < 5:
 tolerance = float(sys.argv[1])
 folder_a, folder_b = sys.argv[2:4]
 number = re.compile(r"[-+]?(?:\d+\.\d*|\.\d+|\d+)(?:[eE][-+]?\d+)?")
+
+
+def last_unit(text):
+    """One unit of the last printed digit of a plain decimal, else None."""
+    if "e" in text.lower() or "." not in text:
+        return None
+    return 10.0 ** -len(text.split(".")[1])
+
+
+def rounding_step(text_a, text_b):
+    unit = last_unit(text_a)
+    if unit is None or unit != last_unit(text_b):
+        return False
+    return abs(abs(float(text_a) - float(text_b)) - unit) < unit * 1e-6
 
 
 def body(path):
@@ -35,6 +54,7 @@ for name in sys.argv[4:]:
         continue
     fault = None
     largest = (0.0, 0)
+    steps = []
     if len(lines_a) != len(lines_b):
         fault = f"{len(lines_a)} lines against {len(lines_b)}"
     else:
@@ -46,6 +66,9 @@ for name in sys.argv[4:]:
                 break
             for value_a, value_b in zip(number.findall(line_a), number.findall(line_b)):
                 difference = abs(float(value_a) - float(value_b))
+                if difference > tolerance and rounding_step(value_a, value_b):
+                    steps.append((index, value_a, value_b))
+                    continue
                 if difference > largest[0]:
                     largest = (difference, index)
         if fault is None and largest[0] > tolerance:
@@ -54,7 +77,10 @@ for name in sys.argv[4:]:
         print(f"MISS: {name} differs between the grades: {fault}")
         misses += 1
     else:
-        print(f"{name:24s} equal within {tolerance}, largest difference {largest[0]:.6g} at line {largest[1]}")
+        print(f"{name:24s} equal within {tolerance}, largest difference {largest[0]:.6g} at line {largest[1]}, "
+              f"{len(steps)} rounding step(s)")
+    for index, value_a, value_b in steps:
+        print(f"  rounding step at line {index}: {value_a} against {value_b}")
 
 print()
 print("RESULT grades: pass" if not misses else f"RESULT grades: {misses} miss(es)")

@@ -605,7 +605,9 @@ $(READ_BACK_DIR)/sdc_%.txt: $(HANDOFF_DIR)/$(VIEW_NAME)_%.sdc $(HANDOFF_DIR)/$(V
 # The views and parasitics of the 900 MHz grade must equal the shipped ones
 # after their first line, which names the writer, or differ only by the
 # rounding of the minimum period, so that one set serves both grades. The
-# tolerance is a tenth of the views' least printed step (0.01 ps).
+# tolerance is a tenth of the views' least printed step (0.01 ps); a value
+# one printed step apart is listed as a rounding step (compare_views.py),
+# and one two steps apart must be refused.
 GRADE_VIEW_TOLERANCE := 0.001
 GRADE_VIEW_FILES     := $(addprefix $(VIEW_NAME)_,SS.lib FF.lib shift_SS.lib shift_FF.lib SS.spef FF.spef)
 
@@ -722,6 +724,18 @@ ifneq ($(SECOND_GRADES),)
 	    echo "the comparison of the grades' views refused the FF view in place of the SS view, as it must"; \
 	else \
 	    echo "the comparison of the grades' views did not refuse the FF view in place of the SS view"; exit 1; \
+	fi
+	cp $(GRADE_VIEWS) $(BAD_DIR)/views_900/
+	python3 -c 'import re, sys; lines = open(sys.argv[1]).read().split("\n"); \
+	    index = next(i for i, line in enumerate(lines) if re.search(r"values\(\"\d+\.\d\d,", line)); \
+	    value = re.search(r"values\(\"(\d+\.\d\d),", lines[index]).group(1); \
+	    lines[index] = lines[index].replace(value, "%.2f" % (float(value) + 0.02), 1); \
+	    open(sys.argv[1], "w").write("\n".join(lines))' $(BAD_DIR)/views_900/$(VIEW_NAME)_FF.lib
+	$(call compare_grade_views,$(BAD_DIR)/views_900,$(HANDOFF_DIR),$(BAD_DIR)/grades_step.txt)
+	@if grep '^MISS' $(BAD_DIR)/grades_step.txt; then \
+	    echo "the comparison of the grades' views refused a value two printed steps apart, as it must"; \
+	else \
+	    echo "the comparison of the grades' views did not refuse a value two printed steps apart"; exit 1; \
 	fi
 endif
 	echo 'set helpers /opt/signoff/sdc.tcl' | cat $(HANDOFF_DIR)/$(VIEW_NAME)_shift_900.sdc - > $(BAD_DIR)/$(VIEW_NAME)_shift_900.sdc
