@@ -45,6 +45,11 @@ Release Grade       Release  Records commit         What a clean clone's make   
         900 MHz                                     derivative its_tall            yet run
 ======= =========== ======== ====================== ============================== ========================
 
+Commit 9f334ec, after release 3.0, repairs the ports' reset behaviour and
+the held APB response and relays both outlines; run whole15 signed it off
+in all three configurations (runs/repair1.rst), and its records are at
+commit bfef18c. It is not a release: its release bars were not run.
+
 runs/runs.rst names the record of every run. runs/speed1.rst holds
 the speed grade's runs, runs/whole10.rst release 2.0's release run and
 runs/grades.rst release 2.1's, at both grades, and runs/tall.rst the

@@ -9,18 +9,20 @@ row ends. A record of each run is in the file named in the first column.
 Runs r10 to r18 give the flow's own slacks after the ECO stage; work tree
 marks a run of changes that were committed only after it.
 
-The figures of the last recorded whole sign-off run (whole12, release 2.1)
-are in runs/signoff.csv, under its for the 1.1 GHz grade and its_900 for
-the 900 MHz grade. The sign-off command writes them when ``make signoff``
+The figures of the last recorded whole sign-off run (whole15) are in
+runs/signoff.csv, under its for the 1.1 GHz grade, its_900 for the 900 MHz
+grade and its_tall for the tall derivative. The sign-off command writes them when ``make signoff``
 is given ``SIGNOFF_RECORD=--record``. Each release's own figures are in
 the same file at its records commit. runs/releases.rst gives every release
 with its release and records commits, how to rebuild it and the runs that
 signed it off.
 
-Runs t1 to t7 are floorplans of the tall derivative its_tall, in its core
+Runs t1 to t11 are floorplans of the tall derivative its_tall, in its core
 of 113.724 x 172.8 um, and their overflow is counted in gcell edges. The
-slacks of t6 are those of global route, and its DRC count is that of the
-router's checker. The slacks of t7 are the flow's after the ECO stage.
+slacks of t6 and t11 are those of global route, and t6's DRC count is that
+of the router's checker. The slacks of t7 and t10 are the flow's after the
+ECO stage. Runs pre1 to whole15 lay out the repair of the port resets and
+the held APB response (runs/repair1.rst).
 
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
 Run                              Stage        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Core um2  Cells   Commit
@@ -95,4 +97,18 @@ tall_m9 (tall.rst)               power, IR    n/a       n/a      n/a       0    
 cidb1 (tall.rst)                 CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     db1da06
 whole14 (tall.rst)               sign-off     +224.7    0        +7.7      0         0      19,652    34,715  4c0bdc3
 rel9 (tall.rst)                  release      +224.7    0        +7.7      0         0      19,652    34,715  4c0bdc3
+pre1 (repair1.rst)               bench        n/a       n/a      n/a       n/a       n/a    n/a       n/a     d34fdfc
+bench2 (repair1.rst)             bench        n/a       n/a      n/a       n/a       n/a    n/a       n/a     792c7a3
+m1 (repair1.rst)                 ECO          +65.2     0        +8.3      0         0      19,782    35,905  9f334ec
+q_its (repair1.rst)              sign-off     +65.8     0        +8.0      0         0      19,782    35,905  work tree
+t8 (repair1.rst)                 global route n/a       n/a      n/a       9 edges   n/a    19,652    n/a     work tree
+t9 (repair1.rst)                 global route n/a       n/a      n/a       8 edges   n/a    19,652    n/a     work tree
+t10 (repair1.rst)                ECO          +180.4    0        +7.0      0         0      19,652    35,226  9f334ec
+t11 (repair1.rst)                global route +163.9    0        +5.7      0         n/a    19,652    n/a     work tree
+q_tall (repair1.rst)             sign-off     +185.0    0        +6.9      0         0      19,652    35,226  work tree
+spares50 (repair1.rst)           spares       n/a       n/a      n/a       n/a       n/a    19,652    35,226  392a485
+whole15a (repair1.rst)           stopped      n/a       n/a      n/a       n/a       n/a    n/a       n/a     de96989
+whole15 its (repair1.rst)        sign-off     +65.8     0        +8.0      0         0      19,782    35,905  9f334ec
+whole15 its_900 (repair1.rst)    sign-off     +267.8    0        +8.0      0         0      19,782    35,905  9f334ec
+whole15 its_tall (repair1.rst)   sign-off     +184.9    0        +6.9      0         0      19,652    35,226  9f334ec
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================
