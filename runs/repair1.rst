@@ -234,7 +234,24 @@ handoff-check`` at that commit, on the working build whose DEFs are the
 bytes of whole15's, passed for both outlines and listed the one rounding
 step; the new bad copy was refused (0.02 at line 7471).
 
-7 What was not run
+7 CI (run cibfe)
+================
+
+``.ci/run`` from a clean clone of commit bfef18c, with an empty HOME,
+passed in 1,327 s (22 minutes 7 seconds). The halves report their own
+times:
+
+.. code-block:: text
+
+   ci-layout: 458 s, exit 0
+   ci-function: 1323 s, exit 0
+
+The layout half fell from 1,005 s (run cidb1) to 458 s, since the own
+mutants now compile without optimization. The function half, sign-off's
+own checks of the RTL, bench, coverage and mutants, took 1,323 s against
+1,283 s and alone sets the time, which stays over the 20-minute aim.
+
+8 What was not run
 ==================
 
 - No whole sign-off after commit 0bb6801, and no ``signoff run

@@ -111,4 +111,5 @@ whole15a (repair1.rst)           stopped      n/a       n/a      n/a       n/a  
 whole15 its (repair1.rst)        sign-off     +65.8     0        +8.0      0         0      19,782    35,905  9f334ec
 whole15 its_900 (repair1.rst)    sign-off     +267.8    0        +8.0      0         0      19,782    35,905  9f334ec
 whole15 its_tall (repair1.rst)   sign-off     +184.9    0        +6.9      0         0      19,652    35,226  9f334ec
+cibfe (repair1.rst)              CI           n/a       n/a      n/a       n/a       n/a    n/a       n/a     bfef18c
 ================================ ============ ========= ======== ========= ========= ====== ========= ======= ================

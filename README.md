@@ -81,8 +81,9 @@ The items below are open. None of them stands in the pending list.
   ports are on no scan chain.
 - The ECO stage's last test, a trunk net still below M5 after its reroute,
   has not been seen to fail.
-- CI took 21 minutes 28 seconds at commit db1da06 (run cidb1); runs/repair1.rst
-  gives the time at this commit.
+- CI took 22 minutes 7 seconds at commit bfef18c (run cibfe), over the
+  20-minute aim: sign-off's function checks alone take 1,323 s of it, and
+  the layout half 458 s.
 - `its_tall` drops 1.15% on VDD and 1.19% on VSS at the replay buffer,
   within the 1.5% share but above the main layout's 1.04% and 0.83%.
 - The spares do not give two fixes everywhere: 0.6% of the main core's
